@@ -55,3 +55,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_range_bin_cycles"
 max = 512
+
+# Outline fixed at RTL freeze: 3,807.84 x 2,986.20 um (aspect 1.275), from
+# lanes at 56% utilization, channels of 37.80 um and spines of 220 and 260 um
+[[goal]]
+figure = "die_area_um2"
+max = 11371000

@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.25]
+
+# Outline fixed at RTL freeze: 3,327.36 x 706.86 um, the core at 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2352000
