@@ -51,6 +51,42 @@ signoff-lane:
 signoff-top:
 	$(SIGNOFF) run signoff/dbf.toml -j $(CORES)
 
+# Every level from its sources to sign-off, then the own checks
+# The lane is built and its views written first. Its sign-off runs beside
+# the top's flow, which reads those views, and the top's sign-off and the
+# own checks follow. Thread counts are pinned, since the flow repeats
+# exactly only at a fixed count. Each step's log goes to build/logs, and the
+# run ends with one line for each level and each own check.
+SIGNOFF_FLOW_CORES = 8
+SIGNOFF_LANE_CORES = 6
+SIGNOFF_TOP_CORES = 12
+SIGNOFF_LOGS = build/logs
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@echo "make signoff: lane layout and views"
+	$(MAKE) --no-print-directory lane-routed-views FLOW_CORES=$(SIGNOFF_FLOW_CORES)
+	@echo "make signoff: lane sign-off beside the top's layout"
+	@( $(SIGNOFF) run signoff/dbf_lane.toml -j $(SIGNOFF_LANE_CORES) > $(SIGNOFF_LOGS)/signoff_dbf_lane.log 2>&1 ) & lane=$$!; \
+	  $(MAKE) --no-print-directory top-repair2 FLOW_CORES=$(SIGNOFF_FLOW_CORES); status=$$?; \
+	  wait $$lane; exit $$status
+	@echo "make signoff: top sign-off"
+	-@$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_TOP_CORES) > $(SIGNOFF_LOGS)/signoff_dbf.log 2>&1
+	@echo "make signoff: own checks"
+	-@$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1
+	@status=0; \
+	for level in dbf_lane dbf; do \
+	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff_$$level.log 2>/dev/null | tail -1); \
+	  echo "make signoff: $$level: $${verdict:-no verdict, see $(SIGNOFF_LOGS)/signoff_$$level.log}"; \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
+	done; \
+	for check in check-reset-x check-flat-timing check-targets check-scan; do \
+	  line=$$(grep -h "^  $$check " $(SIGNOFF_LOGS)/own_checks.log 2>/dev/null | tail -1 | sed 's/^ *//'); \
+	  echo "make signoff: own check $${line:-$$check did not run}"; \
+	  case "$$line" in *PASS) ;; *) status=1 ;; esac; \
+	done; \
+	exit $$status
+
 ci: model-test check-function check-lane-function ci-flow
 
 clean:

@@ -50,6 +50,12 @@ if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
   set_case_analysis 1 [get_ports scan_en]
 }
+# The flow holds data slew to about an eighth of the period, so that weak
+# gates on long spine wires are sized or buffered before routing. The kit's
+# cells allow 2.5 ns, and one such gate took 2.3 ns of the worst path.
+if {$mode eq "flow"} {
+  set_max_transition 1.0 [current_design]
+}
 
 # Drive and load every port
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]

@@ -43,6 +43,11 @@ if {$lane_mode eq "func"} {
   set scan_flops [get_cells -hier -filter "ref_name =~ sg13g2_sdf*"]
   set_false_path -setup -from [get_ports scan_en] \
     -to [get_pins -of_objects [concat $clock_gates $scan_flops] -filter "name == SCE"]
+  # The kit's cells allow 2.5 ns of slew, and the repairs left weak gates on
+  # long wires at up to 1.8 ns once the lane was extracted. The flow holds
+  # data slew to about an eighth of the period, so that such nets are sized
+  # or buffered before routing.
+  set_max_transition 1.0 [current_design]
 }
 
 # Drivers and loads
@@ -52,7 +57,10 @@ if {$lane_mode eq "func"} {
 if {![info exists ::env(LANE_VIEW)]} {
   set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 }
-set_load 0.010 [all_outputs]
+# Every output is loaded as the longest top wire that a lane output drives,
+# a scan link of about 740 um up the west edge to the next lane (436 fF at
+# the slow corner), with some room, so that its port buffer is sized for it.
+set_load 0.500 [all_outputs]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

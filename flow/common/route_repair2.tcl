@@ -110,6 +110,34 @@ source $::env(FASTROUTE_TCL)
 global_route -start_incremental
 report_check_types -max_slew -max_capacitance -violators > $::env(REPAIR_RESULT).violators.rpt
 puts "route repair: [size_up_violators $block $::env(REPAIR_RESULT).violators.rpt] drivers sized up"
+
+# Buffer macro inputs close to their slew limit
+# The SRAMs' data inputs allow 0.595 ns at the slow corner, and a hold delay
+# cell 220 um away drove one to 0.584 ns, where the cell has no larger drive.
+# Each macro input whose slew is above REPAIR_MACRO_SLEW gets a buffer beside
+# its pin, which also adds to its hold margin.
+if {[info exists ::env(REPAIR_MACRO_SLEW)] && $::env(REPAIR_MACRO_SLEW) ne ""} {
+  set buffered 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+      set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq "" || [get_property $pin slew_max] <= $::env(REPAIR_MACRO_SLEW)} continue
+      set box [$iterm getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2 / double([$block getDbUnitsPerMicron])}]
+      set macro [$inst getBBox]
+      set outward [expr {[$box yMin] < ([$macro yMin] + [$macro yMax]) / 2 ? -4.0 : 4.0}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2 / double([$block getDbUnitsPerMicron]) + $outward}]
+      set name "macro_input_$buffered"
+      puts [format "route repair: %s at %.3f ns, buffered beside the pin" [get_full_name $pin] [get_property $pin slew_max]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+        -location [list $x $y] -buffer_name ${name}_buf -net_name $name
+      incr buffered
+    }
+  }
+  puts "route repair: $buffered macro inputs buffered"
+}
 # Setup by sizing alone: a sized cell keeps its nets and their extracted
 # parasitics, where a swapped pin or a new buffer would be timed on stale or
 # wire-load parasitics. With swaps and buffers, this round read +0.068 ns

@@ -1,6 +1,7 @@
 # Shared flow settings
 
 FLOW_COMMON := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+export FLOW_COMMON
 PROJECT_ROOT := $(abspath $(FLOW_COMMON)/../..)
 
 export PLATFORM = ihp-sg13g2

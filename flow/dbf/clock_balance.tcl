@@ -59,9 +59,10 @@ proc add_delay {port count} {
 # several nanoseconds and every crossing between them would need that much
 # hold delay. Buffers of the tree's own kind go between the clk_csr port and
 # its tree, so that both clocks scale alike across corners.
-source $::env(TOP_FLOW)/clock_fanout.tcl
+source $::env(FLOW_COMMON)/clock_leaves.tcl
 split_clock_fanout 8
-split_clock_span 300
+estimate_parasitics -placement
+split_clock_slew 0.15 300
 estimate_parasitics -placement
 
 set ::delay_count 0

@@ -39,7 +39,7 @@ $(eval $(call flow_stage,top,place,floorplan,\
   $(TOP_RESULTS)/3_place.odb,$(TOP_CONFIG),$(TOP_WORK),$(TOP_SOURCES)))
 
 $(eval $(call flow_stage,top,cts,place,\
-  $(TOP_SDC) $(TOP_SETTINGS) flow/common/post_cts.tcl flow/dbf/clock_balance.tcl flow/dbf/clock_fanout.tcl,\
+  $(TOP_SDC) $(TOP_SETTINGS) flow/common/post_cts.tcl flow/dbf/clock_balance.tcl flow/common/clock_leaves.tcl,\
   do-cts,\
   $(TOP_RESULTS)/4_cts.odb,$(TOP_CONFIG),$(TOP_WORK),$(TOP_SOURCES)))
 

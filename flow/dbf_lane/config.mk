@@ -37,6 +37,11 @@ include $(LANE_FLOW)/floorplan.mk
 # Routing and fill
 include $(LANE_FLOW)/route.mk
 
+# Clock tree
+# Registers left on wide clock nets get leaf buffers before the repair.
+export COMMON_POST_CTS_TCL := $(POST_CTS_TCL)
+export POST_CTS_TCL = $(LANE_FLOW)/post_cts.tcl
+
 # Repair margins
 # Sign-off's extraction scales capacitance by 1.12 at the slow corner and read
 # setup 0.38 ns worse than the flow's own estimate on the first routed lane

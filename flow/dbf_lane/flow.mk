@@ -28,7 +28,7 @@ $(eval $(call flow_stage,lane,place,floorplan,\
   $(LANE_RESULTS)/3_place.odb,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SOURCES)))
 
 $(eval $(call flow_stage,lane,cts,place,\
-  $(LANE_SDC) $(LANE_LAYOUT) flow/common/post_cts.tcl,\
+  $(LANE_SDC) $(LANE_LAYOUT) flow/common/post_cts.tcl flow/common/clock_leaves.tcl flow/dbf_lane/post_cts.tcl,\
   do-cts,\
   $(LANE_RESULTS)/4_cts.odb,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SOURCES)))
 
@@ -144,6 +144,9 @@ REPAIR_FROM ?= $(LANE_RESULTS)
 REPAIR_SPEF ?= $(LANE_ROUTE_SPEF)
 REPAIR_VARIANT ?= repair
 REPAIR_SCRIPT ?= flow/common/route_repair.tcl
+# The SRAMs' inputs are held to 85% of their slew limit of 0.595 ns at the
+# slow corner in the second round.
+REPAIR_MACRO_SLEW ?=
 REPAIR_TO = $(LANE_WORK)/results/ihp-sg13g2/dbf_lane/$(REPAIR_VARIANT)
 .PHONY: lane-repair-run
 lane-repair-run:
@@ -151,6 +154,7 @@ lane-repair-run:
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 REPAIR_ODB=$(REPAIR_FROM)/6_final.odb \
 	  REPAIR_MACROS_SLOW="$(foreach m,$(LANE_SRAMS),$(SRAM_VIEWS)/lib/$(m)_slow_1p08V_125C.lib)" \
 	  REPAIR_MACROS_FAST="$(foreach m,$(LANE_SRAMS),$(SRAM_VIEWS)/lib/$(m)_fast_1p32V_m55C.lib)" \
+	  REPAIR_MACRO_SLEW=$(REPAIR_MACRO_SLEW) \
 	  REPAIR_SPEF_SLOW=$(REPAIR_SPEF)/parasitics/slow.spef REPAIR_SPEF_FAST=$(REPAIR_SPEF)/parasitics/fast.spef \
 	  FLOW_SDC_FILE=$(LANE_SDC) DONT_USE_CELLS="$(FLOW_DONT_USE)" \
 	  FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS = //p' flow/dbf_lane/route.mk)" \
@@ -178,7 +182,7 @@ $(eval $(call command_stage,lane,repair-spef,repair,$(LANE_SIGNOFF_INPUTS),\
 
 $(eval $(call command_stage,lane,repair2,repair-spef,flow/common/route_repair2.tcl $(LANE_LAYOUT),\
   $(MAKE) --no-print-directory lane-repair-run REPAIR_FROM=$(LANE_REPAIR) REPAIR_SPEF=$(LANE_REPAIR_SPEF) REPAIR_VARIANT=repair2 \
-    REPAIR_SCRIPT=flow/common/route_repair2.tcl,\
+    REPAIR_SCRIPT=flow/common/route_repair2.tcl REPAIR_MACRO_SLEW=0.505,\
   $(LANE_REPAIR2)/6_final.gds,$(LANE_WORK)))
 
 $(eval $(call command_stage,lane,spef,repair2,$(LANE_SIGNOFF_INPUTS),\

@@ -1,4 +1,4 @@
-# Clock nets within the Liberty fanout limit
+# Clock leaves
 
 # The tree builder gives some gated trees a root buffer that drives sixteen
 # branch buffers, twice the kit's fanout limit of 8. Each such net's loads
@@ -60,46 +60,69 @@ proc split_clock_fanout {limit} {
   puts "clock fanout: $split nets split to at most $limit loads"
 }
 
-# Leaves of registers far apart
+# Registers with a slow clock edge
 # The tree builder made leaves of six or seven clk registers strung along a
 # spine over up to 1.6 mm, and their clock pins saw up to 309 ps of slew
-# against a limit of 150 ps at the typical corner. The registers of each such
-# leaf are grouped by place, each group within span_um along both sides, and
-# each group gets a buffer of the tree's own kind at its centre. A leaf whose
-# registers lie close together, but far from its driver, gets one buffer
-# beside them.
-proc split_clock_span {span_um} {
+# against a limit of 150 ps at the typical corner. It also leaves registers
+# on branch nets beside the next level's buffers (149.8 ps in the lane), and
+# the wire repair can leave one register 1.3 mm from the buffer that drives
+# it (233 ps at the top's lane_free). Every clock net on which a register's
+# clock pin sees more than limit_ns of slew at the slow corner, on placement
+# parasitics, gets its registers grouped by place, each group within span_um
+# along both sides, and each group gets a buffer of the tree's own kind at
+# its centre. The caller reads the constraints and estimates parasitics.
+proc is_register_clock {iterm} {
+  if {[[$iterm getMTerm] getName] ne "CLK"} {
+    return 0
+  }
+  return [string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]
+}
+
+proc clock_pin_slew {iterm} {
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+  if {$pin eq ""} {
+    return 0.0
+  }
+  return [get_property $pin slew_max]
+}
+
+proc split_clock_slew {limit_ns span_um} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_16]
   set span [expr {int($span_um * [$block getDbUnitsPerMicron])}]
   set split 0
+  set nets {}
   foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
+    if {[$net isSpecial] || [$net getSigType] ne "CLOCK"} continue
     set driver ""
-    set loads {}
-    set clock_pins 0
+    set registers {}
+    set worst 0.0
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         set driver $iterm
-      } elseif {[$iterm isInputSignal]} {
-        lappend loads $iterm
-        if {[[$iterm getMTerm] getName] eq "CLK"} {
-          incr clock_pins
-        }
+      } elseif {[$iterm isInputSignal] && [is_register_clock $iterm]} {
+        lappend registers $iterm
+        set worst [expr {max($worst, [clock_pin_slew $iterm])}]
       }
     }
-    if {$driver eq "" || $clock_pins == 0 || $clock_pins != [llength $loads] || [llength $loads] < 2} continue
-    set box [$net getTermBBox]
-    if {[$box dx] <= $span && [$box dy] <= $span} continue
+    if {$driver eq "" || $worst <= $limit_ns} continue
+    lappend nets [list $net $registers $worst]
+  }
 
-    # Greedy groups in order along the longer side
+  foreach entry $nets {
+    lassign $entry net registers worst
+
+    # Greedy groups of registers in order along the longer side
     set points {}
-    foreach iterm $loads {
+    foreach iterm $registers {
       set cell [[$iterm getInst] getBBox]
       lappend points [list $iterm [expr {([$cell xMin] + [$cell xMax]) / 2}] [expr {([$cell yMin] + [$cell yMax]) / 2}]]
     }
-    set axis [expr {[$box dx] >= [$box dy] ? 1 : 2}]
-    set points [lsort -integer -index $axis $points]
+    set xs [lmap p $points {lindex $p 1}]
+    set ys [lmap p $points {lindex $p 2}]
+    set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$span_x >= $span_y ? 1 : 2}] $points]
     set groups {}
     set group {}
     foreach point $points {
@@ -134,9 +157,9 @@ proc split_clock_span {span_um} {
       [$buffer findITerm X] connect $output
       incr g
     }
-    puts [format "clock span: %s spread over %.0f x %.0f um, now %d groups" [$net getName] \
-      [expr {[$box dx] / double([$block getDbUnitsPerMicron])}] [expr {[$box dy] / double([$block getDbUnitsPerMicron])}] $g]
+    puts [format "clock slew: %s, %d registers up to %.3f ns, now %d groups" [$net getName] \
+      [llength $registers] $worst $g]
     incr split
   }
-  puts "clock span: $split leaves split to groups within $span_um um"
+  puts "clock slew: $split nets split to groups within $span_um um"
 }
