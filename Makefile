@@ -30,6 +30,8 @@ check-lane-function:
 -include flow/dbf_lane/flow.mk
 -include flow/dbf/flow.mk
 -include checks.mk
+-include budgets.mk
+-include views.mk
 
 # Flow through placement, floorplan checks and early sign-off of both levels
 # The top runs on the placed lane's views here, not on the routed lane's.
@@ -51,12 +53,12 @@ signoff-lane:
 signoff-top:
 	$(SIGNOFF) run signoff/dbf.toml -j $(CORES)
 
-# Every level from its sources to sign-off, then the own checks
+# Every level from its sources to sign-off, then the own checks and the views
 # The lane is built and its views written first. Its sign-off runs beside
 # the top's flow, which reads those views, and the top's sign-off and the
 # own checks follow. Thread counts are pinned, since the flow repeats
 # exactly only at a fixed count. Each step's log goes to build/logs, and the
-# run ends with one line for each level and each own check.
+# run ends with one line for each level, each own check and the views.
 SIGNOFF_FLOW_CORES = 8
 SIGNOFF_LANE_CORES = 6
 SIGNOFF_TOP_CORES = 12
@@ -74,6 +76,8 @@ signoff:
 	-@$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_TOP_CORES) > $(SIGNOFF_LOGS)/signoff_dbf.log 2>&1
 	@echo "make signoff: own checks"
 	-@$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1
+	@echo "make signoff: hand-off views"
+	-@$(MAKE) --no-print-directory views > $(SIGNOFF_LOGS)/views.log 2>&1
 	@status=0; \
 	for level in dbf_lane dbf; do \
 	  verdict=$$(grep -h '^SIGNOFF ' $(SIGNOFF_LOGS)/signoff_$$level.log 2>/dev/null | tail -1); \
@@ -85,6 +89,9 @@ signoff:
 	  echo "make signoff: own check $${line:-$$check did not run}"; \
 	  case "$$line" in *PASS) ;; *) status=1 ;; esac; \
 	done; \
+	line=$$(grep -h '^views: \(PASS\|FAIL\)' $(SIGNOFF_LOGS)/views.log 2>/dev/null | tail -1); \
+	echo "make signoff: $${line:-views did not run}"; \
+	case "$$line" in "views: PASS"*) ;; *) status=1 ;; esac; \
 	exit $$status
 
 ci: model-test check-function check-lane-function ci-flow

@@ -237,14 +237,18 @@ Clock trees
 
 Both levels build their trees with the kit's fanout limit of 8 in mind: leaf clusters of at most 8 sinks, buffers every 100 µm, ``sg13g2_buf_16`` throughout. In the routed lane (``runs/2026-12-20-lane-signoff.rst``, sign-off's extraction) the 4,793 register clock pins see a mean insertion delay of 3.164 ns at the slow corner, 2.027 ns at the typical one and 1.399 ns at the fast one, with 0.583 ns between the earliest and the latest pin at the slow corner and 0.242 ns at most between a port register and the mean. The lane's timing views carry that delay in every arc from and to its clock pin.
 
-The top's tree allows for it. The tree builder balances the four lanes' clock pins and the clock gates on one tree and the top's ungated ``clk`` registers on another, and a chain of ``sg13g2_buf_16`` between the clock port and the registers' tree delays them by the lanes' insertion delay, so that a top register and a lane register next to one port see the clock together. ``clk_csr`` gets a chain of the same buffers ahead of its own tree until its registers' mean arrival is within 50 ps of ``clk``'s, so that the crossings between the two clocks need no hold delay of nanoseconds. After the tree, every clock net with more than 8 loads is split by place, and every leaf whose registers lie more than 300 µm apart, or more than 300 µm from its driver, gets a buffer beside each group of them (``flow/dbf/clock_fanout.tcl``).
+After the tree, both levels split every clock net with more than 8 loads by place, and give a buffer of the tree's own kind to each group of registers, within 300 µm, on any net where a register's clock pin sees more than 0.15 ns of slew at the slow corner on placement parasitics (``flow/common/clock_leaves.tcl``). The typical-corner limit is 150 ps, and the flow loads only the slow and fast corners. The rule catches long leaves, single registers far from their driver, and registers that the tree builder leaves on a branch net beside the next level's buffers.
 
-In the routed top (``runs/2026-12-20-top-signoff.rst``) 57 buffers delay ``clk_csr``. Flat timing puts the mean clock arrival of the top's ``clk`` registers at 5.62 ns at the slow corner and that of the four lanes' registers at 4.89 to 5.21 ns, so the lanes run 0.41 to 0.73 ns early against a target of 300 ps (2.50 ns against 2.19 to 2.39 ns at the fast corner). The lanes' clock pins sit on one tree with the clock gates, and the four lanes' registers arrive up to 0.32 ns apart. Every crossing still meets setup and hold at both corners, but the offset is open: the chain is to be sized to the lanes' mean arrival in the routed top, and the lanes' pins balanced on their own branch.
+The top's tree allows for the lanes' insertion delay. The tree builder balances the clock gates on one tree and the top's ungated ``clk`` registers on another, and delays the registers' tree by the lanes' insertion delay as their Liberty gives it. The four lanes' clock pins are then taken off the tree builder's tree and put on a branch of their own in the west spine (``flow/dbf/clock_chains.tcl``): a root at the middle of the lane column, a buffer between each pair of lanes and one beside each lane's pin, with repeaters every 250 µm or less, so that every lane sees the same buffers and wire lengths. A chain of ``sg13g2_buf_16`` from the ``clk`` port delays that branch until the lanes' mean register arrival, their pin's arrival plus the insertion delay that their views give (``dbf_lane_slow.insertion``, the mean late arrival at the lane's registers), meets the mean arrival of the top's ``clk`` registers. ``clk_csr`` gets a chain of the same buffers ahead of its own tree until the mean arrival of its port registers is within 50 ps of ``clk``'s, as sign-off measures them, so that the crossings between the two clocks need no hold delay of nanoseconds. The first buffer of that chain is sized down where that brings the two closer than a whole stage does.
+
+Both chains are set on placement parasitics after the tree, and set again in each repair round after routing on sign-off's extraction (``flow/dbf/clock_trim.tcl``). On the first routed top the 57-stage ``clk_csr`` chain, balanced to 0.02 ns after the tree, came out 1.18 ns late once extracted, because every stage read a little faster on placement parasitics.
 
 Partitions and floorplan
 ------------------------
 
 The lanes block Metal1 to Metal5, and Metal5, the only signal layer over an SRAM, is horizontal. The four lanes are stacked in one column in the same orientation (R0), lane 0 at the south, so that one abstract serves all four. The west spine carries the ingest and the control and the east spine the output streams. The channels between lanes carry only the clock and reset trunks.
+
+Every lane output leaves the lane through a port buffer that the lane's flow sizes for 0.5 pF, the load that the lane's constraints give every output. That is the longest top wire that a lane output drives, the scan link from one lane's ``scan_out`` up the west edge to the next lane's ``scan_in`` (about 740 µm, 436 fF at the slow corner), with some room. The driver belongs in the lane rather than in a top buffer beside each ``scan_out``, because the top cannot size a cell inside a lane, and the same weak port buffer (``sg13g2_buf_1``, sized for 10 fF) also drove the output streams and the table reads over up to 0.39 pF at up to 2.0 ns of slew in the first routed top (``runs/2026-12-20-top-signoff.rst``).
 
 Inside a lane the data flows west to east. The cube SRAMs form a block at the west end in two rows with a logic strip between them. The lower row is mirrored (MX) so that its pins face up into the strip, and the upper row faces down. Half 0 is the west column and half 1 the east column. The writer and the reader sit in the strip, the ingest enters it from the lane's west edge, and the reader's output runs east. The grouper, compensator, tables, FFTs, ``turn_ram`` and output stage fill the east part, and the output pins lie on the lane's east edge.
 

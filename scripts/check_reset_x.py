@@ -73,8 +73,12 @@ def run_level(level, work, rtl):
     for line in lines:
         if line.startswith("reset check") or line.startswith("  "):
             say(line)
+    # An RTL assertion that fires fails the level too
+    fired = [line for line in (run.stdout + run.stderr).splitlines() if line.startswith("ERROR")]
+    for line in fired[:5]:
+        say(f"reset check {level}: assertion fired: {line}")
     verdict = f"reset check {level}: PASS"
-    return run.returncode == 0 and verdict in lines
+    return run.returncode == 0 and verdict in lines and not fired
 
 
 def main():

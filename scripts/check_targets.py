@@ -26,6 +26,8 @@ ASPECT = (1.0, 1.3)
 IR_DROP_PCT = {"dbf_lane": 2.0, "dbf": 1.0}
 IR_DROP_SUM_PCT = 3.0
 LEVEL_SKEW_NS = 0.300
+CLOCK_OFFSET_NS = 0.050
+CORNERS = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
 LATENCY_CYCLES = 5
 
 
@@ -206,6 +208,28 @@ def check_skew(report, flat_json):
         figure = (f"top insertion {top:.3f} ns, lanes " + ", ".join(f"{levels[lane]['mean']:.3f}" for lane in LANES)
                   + f" ns, worst offset {worst * 1000:.0f} ps{note}")
         report.item(f"clock skew across levels, {session}", limit, figure, worst <= LEVEL_SKEW_NS)
+
+
+# Mean arrival of clk_csr's registers against clk's, from the top's sign-off
+# Both are sign-off's own figures, over each clock's port registers.
+def check_clock_offset(report, signoff):
+    limit = f"{CLOCK_OFFSET_NS * 1000:.0f} ps between the mean arrivals of clk and clk_csr registers"
+    path = signoff / "dbf" / "report.json"
+    if not path.exists():
+        report.missing("clock offset clk_csr to clk", limit, f"{path} is missing")
+        return
+    checks = json.loads(path.read_text()).get("checks", {})
+    figures = checks.get("clocks", {}).get("figures", {}) if isinstance(checks, dict) else {}
+    for corner in CORNERS:
+        keys = [f"clock_arrival_{clock}_func_{corner}_ns" for clock in ("clk", "clk_csr")]
+        if any(key not in figures for key in keys):
+            report.missing(f"clock offset clk_csr to clk, {corner}", limit, f"no {' or '.join(keys)} in {path}")
+            continue
+        clk, csr = (float(figures[key]["value"]) for key in keys)
+        offset = csr - clk
+        report.item(f"clock offset clk_csr to clk, {corner}", limit,
+                    f"clk {clk:.3f} ns, clk_csr {csr:.3f} ns, offset {offset * 1000:+.0f} ps",
+                    abs(offset) <= CLOCK_OFFSET_NS)
 
 
 # Netlist graph from Yosys's JSON
@@ -395,6 +419,7 @@ def main():
     check_top(report, top_results)
     check_ir_drop(report, Path(args.signoff))
     check_skew(report, Path(args.flat))
+    check_clock_offset(report, Path(args.signoff))
     check_latency(report, work, top_results, lane_results)
 
     say(f"targets: {report.failures} failing items")

@@ -77,8 +77,9 @@ module reset_x_dbf_tb;
   initial begin
     $timeformat(-9, 1, " ns", 0);
 
-    // Let the clocks run with every register unknown
-    repeat (4) @(posedge clk);
+    // Assert the resets before the first clock edge, as a power-on reset does
+    // Every register is unknown until then. Clock edges before the reset
+    // would run the RTL's assertions on unknown state.
     $display("reset check dbf: asserting rst_n and rst_csr_n at %0t", $time);
     #1.0;
     rst_n = 1'b0;

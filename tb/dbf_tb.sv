@@ -2018,8 +2018,8 @@ module dbf_tb;
     cycle = 0;
     checking = 1'b0;
     error_count = 0;
-    rst_n = 1'b0;
-    rst_csr_n = 1'b0;
+    rst_n = 1'b1;
+    rst_csr_n = 1'b1;
     cube_tdata = '0;
     cube_tvalid = 1'b0;
     cube_tlast = 1'b0;
@@ -2036,7 +2036,7 @@ module dbf_tb;
     csr_rready = 1'b0;
     scan_in = '0;
     scan_en = 1'b0;
-    scan_mode = 1'b0;
+    scan_mode = 1'b1;
     clk_since_reset = 0;
     csr_since_reset = 0;
     csr_edges_in_clk_reset = 0;
@@ -2082,6 +2082,15 @@ module dbf_tb;
     $display("run %s, seed %0d", test_name, seed);
     load_cases();
     load_section(0);
+
+    // Power up with the resets high and the synchronizers bypassed, then drop the resets and leave
+    // scan mode before the first clock edge. A register that starts from a random value is reset only
+    // by a falling edge on its reset net, and a net that starts low never falls.
+    #(DRIVE_DELAY);
+    rst_n = 1'b0;
+    rst_csr_n = 1'b0;
+    #(DRIVE_DELAY);
+    scan_mode = 1'b0;
 
     // Reset both domains together, and judge the ports once the reset has acted
     repeat (2) csr_step();

@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Set the clock chains again where the level has them
+if {[info exists ::env(REPAIR_CLOCK_TCL)] && $::env(REPAIR_CLOCK_TCL) ne ""} {
+  source $::env(REPAIR_CLOCK_TCL)
+}
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap,buffer"
 repair_timing -hold -hold_margin 0.05

@@ -108,6 +108,11 @@ proc size_up_violators {block report} {
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
+
+# Set the clock chains again where the level has them
+if {[info exists ::env(REPAIR_CLOCK_TCL)] && $::env(REPAIR_CLOCK_TCL) ne ""} {
+  source $::env(REPAIR_CLOCK_TCL)
+}
 report_check_types -max_slew -max_capacitance -violators > $::env(REPAIR_RESULT).violators.rpt
 puts "route repair: [size_up_violators $block $::env(REPAIR_RESULT).violators.rpt] drivers sized up"
 

@@ -1,57 +1,28 @@
-# Balance clk_csr against clk
+# Top clock balance
 
 # Read the constraints against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 
-# Mean latency of a clock's own registers, lanes left out
-proc mean_latency {clock} {
-  set sum 0.0
-  set count 0
-  foreach pin [all_registers -clock $clock -clock_pins] {
-    if {[string match u_lane* [get_full_name $pin]]} continue
-    set arrival [get_property $pin arrival_max_rise]
-    if {$arrival eq "" || $arrival eq "INF"} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
-  }
-  return [expr {$sum / $count}]
-}
+# Split overloaded and slow clock leaves
+source $::env(FLOW_COMMON)/clock_leaves.tcl
+split_clock_fanout 8
+estimate_parasitics -placement
+split_clock_slew 0.15 300
+estimate_parasitics -placement
 
-# Add a chain of buffers between a port and its tree
-proc add_delay {port count} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
-  set bterm [$block findBTerm $port]
-  set pin_box [[lindex [$bterm getBPins] 0] getBBox]
-  set port_net [$bterm getNet]
-  set sinks {}
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend sinks $iterm
-    }
-  }
-  set net $port_net
-  for {set i 0} {$i < $count} {incr i} {
-    # The buffer and its output net get different names: an instance and a
-    # net of one name make the written Verilog illegal.
-    set name ${port}_delay_$::delay_count
-    incr ::delay_count
-    set buffer [odb::dbInst_create $block $master ${name}_buf]
-    set output [odb::dbNet_create $block $name]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {[$pin_box xMax] + 2000}] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
-    set net $output
-  }
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $net
-  }
-}
+# Put the lanes on their own branch
+# The lanes' registers must see the clock with the top's clk registers, and
+# the tree builder left them 0.41 to 0.73 ns early after routing. The branch
+# gets a chain from the clk port that delays it by the top registers' mean
+# arrival less the lanes' own insertion delay, which their views give.
+source $::env(TOP_FLOW)/clock_chains.tcl
+set lane_root [build_lane_branch]
+remove_idle_clock_buffers
+estimate_parasitics -placement
+set root_box [[$lane_root getInst] getBBox]
+set lane_chain [balance_chain clk [list $lane_root] [list [$root_box xMin] [$root_box yMin]] lane_skew 0.11]
 
 # Delay clk_csr until its registers meet clk's
 # The tree builder balances each clock alone, and clk's registers wait for
@@ -59,22 +30,16 @@ proc add_delay {port count} {
 # several nanoseconds and every crossing between them would need that much
 # hold delay. Buffers of the tree's own kind go between the clk_csr port and
 # its tree, so that both clocks scale alike across corners.
-source $::env(FLOW_COMMON)/clock_leaves.tcl
-split_clock_fanout 8
-estimate_parasitics -placement
-split_clock_slew 0.15 300
-estimate_parasitics -placement
-
-set ::delay_count 0
-set target [mean_latency clk]
-for {set round 0} {$round < 4} {incr round} {
-  set gap [expr {$target - [mean_latency clk_csr]}]
-  puts [format "clock balance: clk registers at %.3f ns, clk_csr %.3f ns behind" $target $gap]
-  if {$gap < 0.05} break
-  add_delay clk_csr [expr {max(1, int($gap / 0.11))}]
-  estimate_parasitics -placement
+set csr_sinks {}
+foreach iterm [[[[ord::get_db_block] findBTerm clk_csr] getNet] getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend csr_sinks $iterm
+  }
 }
+set csr_box [[[lindex $csr_sinks 0] getInst] getBBox]
+set csr_chain [balance_chain clk_csr $csr_sinks [list [$csr_box xMin] [$csr_box yMin]] csr_skew 0.11]
+trim_chain clk_csr csr_skew
+puts [format "clock balance: lanes %+.3f ns from the top's clk registers, clk_csr %+.3f ns from clk" [lane_skew] [csr_skew]]
 
 # Repair as at the lanes
-puts "clock balance: [expr {$::delay_count}] buffers ahead of the clk_csr tree"
 source $::env(COMMON_POST_CTS_TCL)

@@ -19,6 +19,7 @@ LANE_SRAMS = RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 
 # Lane abstract
 LANE_VIEWS ?= $(PROJECT_ROOT)/build/dbf_lane/views
+export LANE_VIEWS
 export LANE_LEF = $(LANE_VIEWS)/dbf_lane.lef
 export ADDITIONAL_LEFS = $(LANE_LEF)
 export ADDITIONAL_TYP_LIBS = $(LANE_VIEWS)/dbf_lane_typ.lib \

@@ -39,7 +39,8 @@ $(eval $(call flow_stage,top,place,floorplan,\
   $(TOP_RESULTS)/3_place.odb,$(TOP_CONFIG),$(TOP_WORK),$(TOP_SOURCES)))
 
 $(eval $(call flow_stage,top,cts,place,\
-  $(TOP_SDC) $(TOP_SETTINGS) flow/common/post_cts.tcl flow/dbf/clock_balance.tcl flow/common/clock_leaves.tcl,\
+  $(TOP_SDC) $(TOP_SETTINGS) flow/common/post_cts.tcl flow/dbf/clock_balance.tcl flow/dbf/clock_chains.tcl flow/common/clock_leaves.tcl \
+  $(addprefix $(TOP_LANE_VIEWS)/,dbf_lane_slow.insertion dbf_lane_fast.insertion),\
   do-cts,\
   $(TOP_RESULTS)/4_cts.odb,$(TOP_CONFIG),$(TOP_WORK),$(TOP_SOURCES)))
 
@@ -82,6 +83,10 @@ top-spef-run:
 	  ln -sf $$(basename $$(ls $(TOP_SPEF_OUT)/parasitics/$${corner}_*.spef)) $(TOP_SPEF_OUT)/parasitics/$$corner.spef; \
 	done
 
+# Each round sets the clock chains again on the extracted tree
+TOP_CLOCK_TRIM = flow/dbf/clock_trim.tcl flow/dbf/clock_chains.tcl \
+  $(addprefix $(TOP_LANE_VIEWS)/,dbf_lane_slow.insertion dbf_lane_fast.insertion)
+
 # One round: make top-repair-run TOP_REPAIR_FROM=RESULTS TOP_REPAIR_SPEF=FOLDER TOP_REPAIR_VARIANT=NAME
 TOP_REPAIR_FROM ?= $(TOP_RESULTS)
 TOP_REPAIR_SPEF ?= $(TOP_ROUTE_SPEF)
@@ -98,6 +103,7 @@ top-repair-run:
 	  FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS = //p' $(TOP_CONFIG))" \
 	  FASTROUTE_TCL=flow/dbf/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  REPAIR_RESULT=$(TOP_REPAIR_TO)/6_1_fill \
+	  REPAIR_CLOCK_TCL=flow/dbf/clock_trim.tcl TOP_FLOW=$(abspath flow/dbf) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
 	  openroad -no_init -threads $(FLOW_CORES) -exit $(TOP_REPAIR_SCRIPT) > $(TOP_WORK)/route_$(TOP_REPAIR_VARIANT).log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/route_$(TOP_REPAIR_VARIANT).log; exit 1; }
 	cp $(TOP_REPAIR_TO)/6_1_fill.sdc $(TOP_REPAIR_TO)/6_final.sdc
@@ -110,7 +116,7 @@ $(eval $(call command_stage,top,route-spef,final,$(TOP_SIGNOFF_INPUTS),\
   $(MAKE) --no-print-directory top-spef-run,\
   $(TOP_ROUTE_SPEF)/parasitics/slow.spef,$(TOP_WORK)))
 
-$(eval $(call command_stage,top,repair,route-spef,flow/common/route_repair.tcl $(TOP_SETTINGS),\
+$(eval $(call command_stage,top,repair,route-spef,flow/common/route_repair.tcl $(TOP_CLOCK_TRIM) $(TOP_SETTINGS),\
   $(MAKE) --no-print-directory top-repair-run,\
   $(TOP_REPAIR)/6_final.gds,$(TOP_WORK)))
 
@@ -118,7 +124,7 @@ $(eval $(call command_stage,top,repair-spef,repair,$(TOP_SIGNOFF_INPUTS),\
   $(MAKE) --no-print-directory top-spef-run TOP_SPEF_FROM=$(TOP_REPAIR) TOP_SPEF_OUT=$(TOP_SPEF_REPAIR),\
   $(TOP_SPEF_REPAIR)/parasitics/slow.spef,$(TOP_WORK)))
 
-$(eval $(call command_stage,top,repair2,repair-spef,flow/common/route_repair2.tcl $(TOP_SETTINGS),\
+$(eval $(call command_stage,top,repair2,repair-spef,flow/common/route_repair2.tcl $(TOP_CLOCK_TRIM) $(TOP_SETTINGS),\
   $(MAKE) --no-print-directory top-repair-run TOP_REPAIR_FROM=$(TOP_REPAIR) TOP_REPAIR_SPEF=$(TOP_SPEF_REPAIR) TOP_REPAIR_VARIANT=repair2 \
     TOP_REPAIR_SCRIPT=flow/common/route_repair2.tcl,\
   $(TOP_REPAIR2)/6_final.gds,$(TOP_WORK)))

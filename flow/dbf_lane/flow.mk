@@ -196,6 +196,7 @@ LANE_VIEWS_DIR = $(LANE_WORK)/views
 lane-views-publish:
 	@mkdir -p $(LANE_VIEWS_DIR)
 	cp $(addprefix $(LANE_REPAIR2)/,dbf_lane.lef dbf_lane_slow.lib dbf_lane_fast.lib dbf_lane_typ.lib 6_final.gds) $(LANE_VIEWS_DIR)/
+	cp $(addprefix $(LANE_REPAIR2)/,dbf_lane_slow.insertion dbf_lane_fast.insertion dbf_lane_typ.insertion) $(LANE_VIEWS_DIR)/
 
 $(eval $(call command_stage,lane,routed-views,spef,flow/dbf_lane/views.tcl $(LANE_VIEW_SDC),\
   $(MAKE) --no-print-directory lane-views-run LANE_VIEW_SOURCE=$(LANE_REPAIR2)/6_final.odb \

@@ -37,6 +37,23 @@ if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
 # Distinct library names keep the top's timer from merging the three views.
 write_timing_model -library_name dbf_lane_$corner $::env(VIEW_DIR)/dbf_lane_$corner.lib
 
+# Write the registers' mean late clock arrival
+# The top sets the lanes' clock branch by it, so that the lanes' registers
+# and its own see the clock together.
+if {$::clock_tree_built} {
+  set times {}
+  foreach pin [all_registers -clock_pins] {
+    set late [get_property $pin arrival_max_rise]
+    if {$late eq "" || $late eq "INF"} continue
+    lappend times $late
+  }
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set handle [open $::env(VIEW_DIR)/dbf_lane_$corner.insertion w]
+  puts $handle [format %.4f $mean]
+  close $handle
+  puts [format "lane views: %d registers, mean late clock arrival %.3f ns at the %s corner" [llength $times] $mean $corner]
+}
+
 # Write the abstract once
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/dbf_lane.lef

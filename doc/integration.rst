@@ -1,0 +1,307 @@
+Scheldt-DBF integration
+=======================
+
+``dbf`` is the Doppler-division MIMO beamformer of the radar SoC, hardened in IHP SG13G2 for 115.2 MHz. It is a hard block of 3,807.84 × 2,986.20 µm that holds its own supply ring and grid, four instances of the hardened lane ``dbf_lane`` and their 20 SRAMs. You place it as one macro, connect its ports, clocks, resets, scan and supply, and time it with the views below. What the ports do is specified in ``doc/interface.rst``, and the arithmetic, clocking and floorplan in ``doc/spec.rst``.
+
+The lane is signed off (``runs/2026-12-20-lane-signoff.rst``). The top is not yet signed off. Its sign-off run passed setup and hold at every corner and mode, DRC, LVS, routing and IR drop, but failed three checks, which are listed under Open items (``runs/2026-12-20-top-signoff.rst``).
+
+Views
+-----
+
+Build the layouts with ``make layouts``, then run ``make views``. It writes every view of both levels into ``build/views`` (set ``VIEWS_DIR`` for another folder), keeps its working files beside it in ``build/views_work``, and ends with ``views: PASS`` or with a line for each view that is missing or empty. A level's views are written again when the content of their sources changes, or when one of them is missing. ``make views-check`` checks a folder without writing anything.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - Written from
+   * - ``dbf.gds``
+     - layout, top cell ``dbf``, with the four lanes and their SRAMs merged in
+     - the top's final layout
+   * - ``dbf.lef``
+     - abstract: outline, pins, supply straps and obstructions
+     - the top's final layout
+   * - ``dbf_slow.lib``, ``dbf_typ.lib``, ``dbf_fast.lib``
+     - timing models in functional mode, one corner each, library names ``dbf_slow``, ``dbf_typ``, ``dbf_fast``
+     - one session a corner, with the top's extracted wires and the lanes' own view of the same corner
+   * - ``dbf.v``
+     - netlist, with the lanes as ``dbf_lane`` instances whose contents are left out, without fill cells
+     - the top's final layout
+   * - ``dbf_slow.spef``, ``dbf_typ.spef``, ``dbf_fast.spef``
+     - the top's wires, extracted by sign-off; the lanes' wires are not included
+     - ``signoff run signoff/dbf.toml --only parasitics``
+   * - ``dbf_func.sdc``, ``dbf_shift.sdc``
+     - the top's constraints in each mode, with the clocks propagated
+     - ``constraints/dbf.sdc`` read on the final layout
+   * - ``dbf_lane.gds``, ``dbf_lane.lef``
+     - the lane's layout, and the one abstract that all four instances share
+     - the lane's final layout
+   * - ``dbf_lane_slow.lib``, ``dbf_lane_typ.lib``, ``dbf_lane_fast.lib``
+     - the lane's timing models, which the top's sign-off read
+     - ``make lane-routed-views``
+   * - ``dbf_lane.v``, ``dbf_lane_*.spef``, ``dbf_lane_func.sdc``, ``dbf_lane_shift.sdc``
+     - the lane's netlist, sign-off's extraction at each corner, and its constraints in each mode
+     - the lane's final layout
+
+The corners are those of the cell Liberty: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C). The kit's SRAM views give their fast corner at −55 °C.
+
+For the chip's timing you can read ``dbf`` as a cell from ``dbf_*.lib``, or flat. For flat timing, read the platform's cell Liberty and the kit's SRAM Liberty, link ``dbf.v`` with ``dbf_lane.v``, read ``dbf_CORNER.spef``, and read ``dbf_lane_CORNER.spef`` once for each instance with ``read_spef -path u_laneN``, as ``scripts/flat_timing.tcl`` does. The SDC files name the register nearest each clock's mean arrival as the reference pin of every port delay (``-reference_pin``), so they apply to these netlists only.
+
+The netlists keep the antenna diodes, because the SPEF names their pins, and carry no supply connections. The GDS holds the kit's SRAM layouts and standard cells. Do not replace them when you merge it.
+
+Clocks
+------
+
+``clk`` (115.2 MHz, 8.680 ns) and ``clk_csr`` (57.6 MHz, 17.360 ns) must come from one source, with their rising edges aligned at the ports of ``dbf``. There are no asynchronous clocks. Every crossing between the two clocks is timed as an ordinary path of one ``clk`` period, so a skew between them at the ports eats directly into those paths. Both enter on the west edge at mid-height.
+
+Each port budget counts from the mean arrival of its clock at the block's own registers, not from the clock port. The block therefore expects its clocks balanced at its registers. Clock your registers that drive or capture ``dbf``'s ports so that they see the edge together with ``dbf``'s registers, which means that your tree reaches ``dbf``'s clock ports earlier by the insertion delays below. The timing models carry these delays in every arc from and to ``clk`` and ``clk_csr``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, registers
+     - Slow
+     - Typical
+     - Fast
+     - Record
+   * - ``clk``, the top's registers
+     - 5.62 ns
+     - not measured
+     - 2.50 ns
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - ``clk_csr``, the top's registers
+     - 6.81 ns
+     - not measured
+     - not measured
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - ``clk``, the lanes' registers inside ``dbf``
+     - 4.89 to 5.21 ns
+     - not measured
+     - 2.19 to 2.39 ns
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - ``clk``, a lane alone from its own clock pin
+     - 3.164 ns
+     - 2.027 ns
+     - 1.399 ns
+     - ``runs/2026-12-20-lane-signoff.rst``
+   * - port-register skew, the top's ports
+     - 0.43 ns (limit 0.5)
+     - not measured
+     - not measured
+     - ``runs/2026-12-20-top-signoff.rst``
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``rst_csr_n`` the ``clk_csr`` domain. Both are active low, assert asynchronously and are released through a two-flop synchronizer in their own domain, so you may release them at any phase of the clock. They may be asserted alone or together. Each is constrained to reach its registers within one ``clk`` period (8.68 ns) of the port, with no hold check. In scan mode both bypass their synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - What it does alone
+   * - ``rst_n``
+     - ``cube_tready`` and ``pc_tvalid`` are low from the assertion until two cycles after the release. Range bins and words under way are lost. The lane tables, ``CONTROL`` and the counters return to 0, so you must load the tables and set ``ENABLE`` again. The distributor waits for the next start of frame. The AXI4-Lite port accepts no access until both halves of the register bridge are clear again, and an access presented meanwhile waits and is then carried out.
+   * - ``rst_csr_n``
+     - The AXI4-Lite port accepts nothing, with every ready and response valid low, from the assertion until four ``clk_csr`` edges after the release. The streams go on undisturbed.
+
+An access under way when ``rst_n`` asserts is answered OKAY if it was carried out, else SLVERR with no effect. One under way when ``rst_csr_n`` asserts is carried out once or not at all, and never answered. The full table is in ``doc/interface.rst`` (Resets).
+
+Ports and budgets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Layers
+   * - ``cube_*``
+     - south, from the west end eastwards
+     - Metal2 and Metal4 in turn
+   * - ``pc_*``
+     - north, from the east end westwards
+     - Metal2 and Metal4 in turn
+   * - ``clk``, ``clk_csr``, ``rst_n``, ``rst_csr_n``
+     - west, at mid-height
+     - Metal3
+   * - ``csr_*``
+     - west, above the clocks
+     - Metal3
+   * - ``scan_*``
+     - west, below the clocks
+     - Metal3
+
+Every pin is 0.2 µm wide and 1 µm deep at the outline. ``flow/dbf/pins.tcl`` places them, and ``dbf.lef`` gives each position. The top's budgets are the outside delays that the block was closed against, counted from the mean clock arrival at its registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside delay, func
+     - Outside delay, shift
+   * - ``cube_*``
+     - ``clk``
+     - 0 to 4.3 ns, each way
+     - 0 to 4.3 ns
+   * - ``pc_*``
+     - ``clk``
+     - 0 to 3.5 ns, each way
+     - 0 to 3.5 ns
+   * - ``csr_*``
+     - ``clk_csr``
+     - 0 to 8.7 ns, each way
+     - 0 to 8.7 ns
+   * - ``scan_*``
+     - ``clk``
+     - 0 to 1.736 ns (a fifth of the period)
+     - 0 to 8.0 ns
+   * - ``rst_n``, ``rst_csr_n``
+     - none
+     - at most 8.68 ns, no hold check
+     - at most 40 ns
+
+Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded with 10 fF. The ready signal of each stream has the same budget as its data, because it travels the same distance. The lane's port budgets, inside the block, are in ``doc/spec.rst`` (Budgets).
+
+Scan
+----
+
+The block is fully scanned. In functional operation ``scan_mode`` and ``scan_en`` must both be 0. For shift, set both to 1 and run ``clk`` and ``clk_csr`` together at 40 ns (25 MHz). ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Record
+   * - chains
+     - eight, ``scan_in[k]`` to ``scan_out[k]``
+     - ``doc/spec.rst`` (Clocks, resets and modes)
+   * - order of chain *k*
+     - the top's ``clk`` registers, then chain *k* of lanes 0 to 3 in turn; the ``clk_csr`` registers follow a lockup latch on chain 7
+     - ``doc/spec.rst``, ``signoff/dbf.toml``
+   * - chain length
+     - 2,792 to 2,796 flip-flops
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - of which in each lane
+     - 599 to 600 a chain
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - scan flip-flops in all
+     - 22,342, each on one chain
+     - ``runs/2026-12-20-top-signoff.rst``
+
+The shift through every chain of the final netlists was simulated (``make check-scan``). No test patterns come with the block, and its fault coverage is not measured.
+
+Power
+-----
+
+The supply pins are ``VDD`` and ``VSS`` on TopMetal2. They are straps 6 µm wide across the full width of the block, one of each net every 30 µm, and end on the block's own ring of TopMetal1 and TopMetal2 inside its outline. The top's grid lies on TopMetal1 and TopMetal2, and its TopMetal2 straps join the lanes' TopMetal1 supply pins. Each lane carries its own grid on Metal5 and TopMetal1. The SRAMs' array and periphery supplies are both tied to ``VDD``.
+
+The 3% static IR-drop limit a rail is shared out by the specification as 2.0% inside the lane and 1.0% at the top, which gives the whole 3% to the block and reserves no share for your grid. The measured drops are far below that split. Their sum, 0.099%, leaves 2.90% of the rail for the drop in your grid up to the block's straps, as long as the block stays at its measured figure. The top's figure was computed with every TopMetal2 strap held at the supply along its whole length, so it does not include the drop along your feed to them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Limit
+     - Record
+   * - static IR drop, lane, fed at its TopMetal1 pins
+     - 0.049% (0.586 mV)
+     - 2.0%
+     - ``runs/2026-12-20-lane-signoff.rst``
+   * - static IR drop, top, fed at its TopMetal2 straps
+     - 0.050% (0.604 mV)
+     - 1.0%
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - sum of both levels
+     - 0.099%
+     - 3.0%
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - power, typical corner, sustained workload
+     - 214.92 mW, of which each lane 47.63 mW
+     - none
+     - ``runs/2026-12-20-top-signoff.rst``
+
+Power at the slow and fast corners is not measured.
+
+Routing and keep-outs
+---------------------
+
+Both levels route their signals on Metal1 to Metal5. The abstract ``dbf.lef`` obstructs every layer from Metal1 to TopMetal2 over the whole block, so you cannot route across it. Reach its pins from outside the outline on their own layers. No halo around the block was defined or checked. Its pins lie on the outline, and its supply ring in a 20 µm margin inside it.
+
+The abstract carries no antenna values for its pins, so your antenna check cannot see the gates behind an input or the driver behind an output of ``dbf``. Put an antenna diode (``sg13g2_antennanp``) beside each input pin and beside each gate that an output drives, as the top does for its lanes (``flow/dbf/lane_antennas.tcl``).
+
+Cell Liberty
+------------
+
+The flow and sign-off read the platform's copy of the standard-cell Liberty (``/opt/orfs/flow/platforms/ihp-sg13g2/lib``), and every timing figure in this guide and every view from ``make views`` rests on it. The kit itself ships a later revision (``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Revision
+     - Date in the header
+   * - platform, read by the flow and sign-off
+     - 0.1.3
+     - 13 June 2025
+   * - kit
+     - 0.1.4
+     - 4 November 2025
+
+The two differ in about 5,000 lines of each corner's file. Under the kit's revision the slow corner is slower on the worst paths. The lane's worst setup path, the grouper's receiver sum (``u_grouper.word_magnitude[0]`` to ``u_grouper.sum[62]``), reads −0.199 ns where sign-off reads +0.119 ns, in the lane alone as well as flat (``runs/2026-12-20-top-signoff.rst``). One timing session of the lane was run with each revision to confirm it: the lane's signed-off layout, sign-off's slow SPEF, the lane's constraints of its sign-off in functional mode and the kit's SRAM Liberty, at the slow corner. It gave +0.119 ns with the platform's copy and −0.199 ns with the kit's, with a total negative slack of −0.624 ns. On the receiver sum the data arrives 0.29 ns later with the kit's revision, spread over every gate of the carry chain. If your sign-off reads revision 0.1.4, expect that path and its neighbours to fail, and time ``dbf`` with the same revision that you use for it.
+
+What was not checked
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Reason
+     - Record
+   * - DRC's extra rules, at both levels (``[decks] extra_rules = false`` in ``signoff/dbf_lane.toml`` and ``signoff/dbf.toml``)
+     - A release over 10,000 cells leaves them out. On the first routed lane they alone ran over 80 minutes. The main deck ran in full, with no marker.
+     - ``runs/2026-12-20-lane-route.rst``, both sign-off records
+   * - the inside of the SRAMs in LVS
+     - LVS compares each SRAM as a black box, by its pins. The layouts are the kit's own.
+     - both sign-off records
+   * - density, and metal or Activ fill
+     - No fill is inserted, so density is left to the chip. The kit's fill script fills only inside a seal ring.
+     - none
+   * - the timing models ``dbf_*.lib`` against flat timing
+     - No run compares them. Sign-off and flat timing read the lanes' models and the netlists, not the top's model.
+     - none
+   * - capture and fault coverage of scan
+     - Only the shift through every chain is simulated.
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - power at the slow and fast corners
+     - Sign-off reports power at the typical corner alone.
+     - both sign-off records
+
+Open items
+----------
+
+These stand in ``signoff/pending`` or fail a target of the project's own checks, and each is open at hand-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Figure
+     - Record
+   * - slew on the scan links from ``u_lane1`` to ``u_lane2`` and from ``u_lane2`` to ``u_lane3``, slow corner
+     - 2.721 and 2.564 ns (limit 2.507 ns)
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - clock slew at ``g_spine[3].u_west.lane_free``, typical corner
+     - 232.9 ps (limit 150 ps), 1 of 3,171 clock pins
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - gate-level simulation of the final top netlist
+     - fails from one of three random starts
+     - ``runs/2026-12-20-top-signoff.rst``
+   * - clock skew between the top's and the lanes' registers
+     - 730 ps slow, 309 ps fast (limit 300 ps)
+     - ``runs/2026-12-20-top-signoff.rst``
