@@ -198,3 +198,58 @@ Global routing at the top overflowed until the spines were widened to 220 µm we
      - medium
      - Lane growth goes into rows, not width, from now on.
      - ``make top-check`` (aspect)
+
+Review of the clock and output-load change
+------------------------------------------
+
+The top's clocking changed after the first routed top missed its clock offsets: the lanes' clock pins moved to a symmetric branch with a chain set to their views' insertion delay, ``clk_csr``'s chain is set by sign-off's measure and trimmed by its first buffer's size, both chains are set again on sign-off's extraction in each repair round, a leaf rule keyed on clock-pin slew runs at both levels, every lane output is loaded with 0.5 pF, and the flow holds data slew to 1.0 ns. The change was reviewed against the requirements alone, with the development top's tree step as data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The repair round rebuilt each chain from scratch, so every chain net was timed without wires. With the extracted chain 1.18 ns late, 47 new stages read about 1 ns faster than they are, and the round would add stages back.
+     - high
+     - Each round measures the delay of a stage on the extracted chain and adds or takes off stages at the port end once; the stages that stay keep their wires.
+     - ``flow/dbf/clock_trim.tcl``, the top's repair logs
+   * - C2
+     - ``csr_skew`` calls ``mean_clock_arrival``, which the checkout does not define.
+     - none
+     - Holds: it comes from sign-off's SDC helpers, which ``constraints/dbf.sdc`` sources in every session that reads it.
+     - the top's tree step and repair logs
+   * - C3
+     - A leaf buffer at the group's centre moves a long wire to the buffer's input, where its slew is up to 0.6 ns.
+     - low
+     - Sign-off's clock slew limit applies at register clock pins, which the rule brings under 0.15 ns at the slow corner; the buffer's input is held to the cells' own 2.5 ns limit.
+     - sign-off's clocks and electrical checks
+   * - C4
+     - A split adds one stage to the registers of that net only, about 0.11 ns at the slow corner, and a net of more than 64 loads would leave its driver on more than 8 buffers.
+     - medium
+     - The repair after the tree times the new skew; sign-off holds port registers within 300 ps of the mean. No clock net of either level has more than 16 loads after the tree builder.
+     - sign-off's clocks check (port skew), the tree step logs
+   * - C5
+     - The lanes' chain, the registers' tree and ``clk_csr``'s chain share no clock path, so the 5% derates leave no reconvergence credit on the crossings (about 0.56 ns of hold at the slow corner).
+     - medium
+     - Open: hang the lanes' branch from the registers' delay chain, so that about 2.4 ns is shared. Hold is repaired meanwhile (1,525 hold buffers at the development top's tree step, 81 before).
+     - flat timing, sign-off's slack check
+   * - C6
+     - Rounding to 0.11 ns stages stops within 55 ps, and a smaller first buffer can only add delay.
+     - medium
+     - ``clk_csr``'s chain is set just early (floor) and its first buffer sized to the smaller of the two corners' offsets; a missed count warns.
+     - ``make check-targets`` (clock offsets)
+   * - C7
+     - Both chains are balanced at the slow corner, and a chain of buffers scales differently across corners than a tree with long wires. On placement parasitics the development top read +0.285 ns at the slow corner and −0.184 ns at the fast one for ``clk_csr``.
+     - medium
+     - The trim picks the first buffer's size by the larger of the two corners' offsets. Whether 50 ps is reachable at every corner with a chain of buffers alone is judged on sign-off's figures.
+     - ``make check-targets`` (clock offsets, three corners)
+   * - C8
+     - ``set_load 0.500`` applies to minimum delays too, so the lane's output hold budget is judged at a later switching time than a short top wire gives.
+     - low
+     - Open: ``set_load -min`` at the shortest top wire on the next lane build. Flat timing judges every lane output with the real top wires meanwhile.
+     - flat timing, hold at the fast corner

@@ -103,6 +103,7 @@ proc port_pins {role lane port_name direction} {
 set instances [expr {$role eq "lane" ? {lane} : $lanes}]
 set lane_ports [expr {$role eq "lane" ? [get_ports *] : [get_pins u_lane0/*]}]
 set port_count 0
+set bus_worst [dict create]
 foreach instance $instances {
   foreach object $lane_ports {
     set port_name [lindex [split [get_full_name $object] /] end]
@@ -116,10 +117,17 @@ foreach instance $instances {
         if {$slack eq "INF" || $slack eq ""} continue
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
+          set worst_pin $pin
         }
       }
       if {$worst eq ""} {
         set worst none
+      } else {
+        set bus [regsub {\[\d+\]$} $port_name ""]
+        set key [list $instance $bus $side]
+        if {![dict exists $bus_worst $key] || $worst < [lindex [dict get $bus_worst $key] 0]} {
+          dict set bus_worst $key [list $worst $worst_pin]
+        }
       }
       puts $out "slack $instance $port_name $direction $side $worst"
     }
@@ -127,6 +135,19 @@ foreach instance $instances {
   }
 }
 puts "flat timing: [llength $instances] instances, $port_count lane ports with slack"
+
+# Report the worst path of every port bus
+# These paths show why a port's flat slack differs from its budget.
+set reports $::env(FLAT_OUT).ports.rpt
+close [open $reports w]
+dict for {key value} $bus_worst {
+  lassign $key instance bus side
+  lassign $value worst pin
+  set handle [open $reports a]
+  puts $handle "port $instance $bus [expr {$side eq "max" ? "setup" : "hold"}] through [get_full_name $pin]"
+  close $handle
+  report_checks -through $pin -path_delay $side -fields {slew cap fanout} -digits 3 >> $reports
+}
 
 # Clock arrival at each level's registers
 # The top alone sees a lane as one cell, and ideal clocks have no arrival.

@@ -29,7 +29,9 @@ set lane_chain [balance_chain clk [list $lane_root] [list [$root_box xMin] [$roo
 # the lanes' own insertion delay, so clk_csr would otherwise lead clk by
 # several nanoseconds and every crossing between them would need that much
 # hold delay. Buffers of the tree's own kind go between the clk_csr port and
-# its tree, so that both clocks scale alike across corners.
+# its tree, so that both clocks scale alike across corners. The chain is set
+# just early at the slow corner, and its first buffer sized down to the
+# smaller of the two corners' offsets.
 set csr_sinks {}
 foreach iterm [[[[ord::get_db_block] findBTerm clk_csr] getNet] getITerms] {
   if {[$iterm isInputSignal]} {
@@ -37,9 +39,10 @@ foreach iterm [[[[ord::get_db_block] findBTerm clk_csr] getNet] getITerms] {
   }
 }
 set csr_box [[[lindex $csr_sinks 0] getInst] getBBox]
-set csr_chain [balance_chain clk_csr $csr_sinks [list [$csr_box xMin] [$csr_box yMin]] csr_skew 0.11]
-trim_chain clk_csr csr_skew
-puts [format "clock balance: lanes %+.3f ns from the top's clk registers, clk_csr %+.3f ns from clk" [lane_skew] [csr_skew]]
+set csr_chain [balance_chain clk_csr $csr_sinks [list [$csr_box xMin] [$csr_box yMin]] csr_skew 0.11 0 1]
+trim_chain clk_csr csr_skew_worst
+puts [format "clock balance: lanes %+.3f ns from the top's clk registers, clk_csr %+.3f ns slow, %+.3f ns fast from clk" \
+  [lane_skew] [csr_skew slow] [csr_skew fast]]
 
 # Repair as at the lanes
 source $::env(COMMON_POST_CTS_TCL)

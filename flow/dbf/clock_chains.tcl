@@ -201,23 +201,40 @@ proc lane_skew {} {
   return [expr {[mean_lane_pin_arrival] + [lane_insertion] - [mean_register_arrival clk]}]
 }
 
-# clk_csr's port registers less clk's, at the slow corner, as sign-off measures them
-proc csr_skew {} {
-  return [expr {[mean_clock_arrival clk_csr slow] - [mean_clock_arrival clk slow]}]
+# clk_csr's port registers less clk's, as sign-off measures them
+# mean_clock_arrival comes from sign-off's SDC helpers, which the top's SDC
+# sources.
+proc csr_skew {{corner slow}} {
+  return [expr {[mean_clock_arrival clk_csr $corner] - [mean_clock_arrival clk $corner]}]
 }
 
-# Chain length that brings a skew to zero
+# The larger of clk_csr's skews at the slow and the fast corner
+proc csr_skew_worst {} {
+  set slow [csr_skew slow]
+  set fast [csr_skew fast]
+  return [expr {abs($slow) > abs($fast) ? $slow : $fast}]
+}
+
+# Chain length that brings a skew to zero, or just below it when early is set
 # Each buffer of the chain adds step_ns. After the tree the wires are
 # estimated again after each change; after routing the new chain's nets are
 # timed without wires, since an estimate would replace the extracted ones. The chain grows or shrinks by the
 # rounded quotient, and the skew is measured again, until it is within half
 # a step or four rounds have passed.
-proc balance_chain {port sinks to skew_proc step_ns {count 0}} {
+proc balance_chain {port sinks to skew_proc step_ns {count 0} {early 0}} {
   for {set round 0} {$round < 4} {incr round} {
     set skew [$skew_proc]
     puts [format "clock balance: %s chain of %d, skew %+.3f ns" $port $count $skew]
-    set change [expr {int(round(-$skew / $step_ns))}]
-    if {$change == 0 || $count + $change < 0} break
+    if {$early} {
+      set change [expr {int(floor(-$skew / $step_ns))}]
+    } else {
+      set change [expr {int(round(-$skew / $step_ns))}]
+    }
+    if {$change == 0} break
+    if {$count + $change < 0} {
+      utl::warn FLW 3 "clock balance: $port would need [expr {-$count - $change}] fewer stages than it has"
+      break
+    }
     set count [expr {$count + $change}]
     set_clock_chain $port $sinks $to $count
     if {$::clock_chain_estimate} {
@@ -227,13 +244,25 @@ proc balance_chain {port sinks to skew_proc step_ns {count 0}} {
   return $count
 }
 
-# Size the chain's first buffer to bring a skew nearest zero
-# A chain buffer's delay falls with its drive strength by a few tens of
-# picoseconds, which is finer than one stage.
-proc trim_chain {port skew_proc} {
+# The chain buffer that the port drives
+proc chain_first {port} {
   set block [ord::get_db_block]
-  set first [$block findInst ${port}_chain_0_buf]
-  if {$first eq "NULL"} {
+  foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "${port}_chain_*_buf" [$inst getName]]} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Size the chain's first buffer to bring a skew nearest zero
+# A chain buffer's delay rises as its drive strength falls, by a few tens of
+# picoseconds, which is finer than one stage. The chain is set early by
+# balance_chain, so the trim only has to add delay.
+proc trim_chain {port skew_proc} {
+  set first [chain_first $port]
+  if {$first eq ""} {
     return
   }
   set best ""
@@ -246,4 +275,73 @@ proc trim_chain {port skew_proc} {
   }
   $first swapMaster [[ord::get_db] findMaster sg13g2_buf_[lindex $best 0]]
   puts [format "clock balance: %s chain's first buffer sg13g2_buf_%d, skew %+.3f ns" $port {*}$best]
+}
+
+# Add or take off stages at the port end of a chain, keeping the rest
+# After routing, the stages that stay keep their extracted wires.
+proc change_chain {port change {sinks_without_chain {}}} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $port] getNet]
+  if {$change > 0} {
+    set first [chain_first $port]
+    set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set x [expr {[$box xMax] + 2000}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set index 0
+    while {[$block findInst ${port}_chain_${index}_buf] ne "NULL"} {
+      incr index
+    }
+    set sinks $sinks_without_chain
+    if {$first ne ""} {
+      set sinks [list [$first findITerm A]]
+    }
+    set net $port_net
+    for {set i 0} {$i < $change} {incr i} {
+      set net [clock_buffer ${port}_chain_[expr {$index + $i}] $net $x $y]
+    }
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  } else {
+    for {set i 0} {$i < -$change} {incr i} {
+      set first [chain_first $port]
+      if {$first eq ""} break
+      set output [[$first findITerm X] getNet]
+      set loads {}
+      foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      odb::dbInst_destroy $first
+      odb::dbNet_destroy $output
+      foreach iterm $loads {
+        $iterm connect $port_net
+      }
+    }
+  }
+}
+
+# Mean delay of one stage of a chain, at the slow corner
+proc chain_stage_delay {port} {
+  set first [chain_first $port]
+  set count [chain_length $port]
+  if {$first eq "" || $count == 0} {
+    return 0.11
+  }
+  set start [get_property [get_pins [$first getName]/A] arrival_max_rise]
+  set inst $first
+  for {set i 1} {$i < $count} {incr i} {
+    set next ""
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match "${port}_chain_*_buf" [[$iterm getInst] getName]]} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} break
+    set inst $next
+  }
+  set end [get_property [get_pins [$inst getName]/X] arrival_max_rise]
+  return [expr {($end - $start) / $count}]
 }
