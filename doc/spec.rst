@@ -294,29 +294,22 @@ Budgets
 
 The ready signal of each stream takes the same outside delay as its data, because it travels the same distance.
 
-Every lane port crosses a spine or a channel to a register at the top in one cycle. The top takes 60% of the period for the spine register's clock-to-output, the wire and its buffers, and the lane keeps 40% less the uncertainty (3.22 ns) for its pin register or its output register's clock-to-output. The lane's budgets, in ``constraints/dbf_lane.sdc``, are therefore:
+Every lane port crosses a spine or a channel to a register at the top in one cycle. The top takes 60% of the period for the spine register's clock-to-output, the wire and its buffers. The lane keeps the other 40% less the setup uncertainty for its pin register or its output register's clock-to-output, which is 3.222 ns at 8.680 ns and 15.750 ns at the 40 ns shift clock. The minimum outside delay is 0. A lane input must therefore meet hold at its pin register even when the spine register's output changes right at the clock edge, and a lane output must not change within the 50 ps hold uncertainty after the edge. Every delay counts from the mean clock arrival at the lane's registers, so a top register that sees the clock at that time gets exactly the outside delay. ``rst_n`` is synchronized again inside the lane, so it gets one period from the port and no hold check.
 
-.. list-table::
-   :header-rows: 1
+Each lane input is driven by ``sg13g2_buf_4``. Each output is loaded with 0.500 pF. The longest top wire that a lane output drives is a scan link of about 740 µm up the west edge to the next lane, 436 fF at the slow corner, and the rest is room, so that the lane's port buffers are sized for the top's wires. Setup uncertainty is 0.25 ns, hold uncertainty 50 ps, and on-chip variation 5% early and late on cells and nets.
 
-   * - Lane ports
-     - Direction
-     - Outside delay, func
-     - Outside delay, shift
-   * - ``in_data``, ``in_valid``, ``in_first``, ``in_abort``, ``in_tag``, ``tab_write``, ``tab_read``, ``tab_addr``, ``tab_wdata``, ``out_slot``, ``out_credit``, ``scan_in``, ``scan_en``, ``scan_mode``
-     - in
-     - 0 to 5.208 ns
-     - 0 to 24.0 ns
-   * - ``in_free``, ``tab_rdata``, ``tab_idle``, ``out_data``, ``out_valid``, ``out_tag``, ``out_doppler``, ``out_azimuth``, ``scan_out``
-     - out
-     - 0 to 5.208 ns
-     - 0 to 24.0 ns
-   * - ``rst_n``
-     - in
-     - at most one period (``set_max_delay``), no hold check
-     - the same
+The figures are held once, in ``constraints/dbf_lane.sdc``. The table below is generated from it by ``make budgets`` (``scripts/gen_budgets.py``), which reads the constraints back through OpenSTA in both modes, and ``make check-budgets`` fails when the committed table differs from a fresh one. The top register of each port is traced through buffers and logic in the top's synthesised netlist, with *k* for the lane index. The scan links are shown as synthesised. The flow later stitches the top's chain *k* ahead of lane 0's ``scan_in[k]``, and lane 3's ``scan_out`` to the top's port.
 
-Each lane port is driven by ``sg13g2_buf_4`` and loaded with 10 fF, and the delays count from the mean clock arrival at the lane's registers. Budgets count from the mean clock arrival at the registers. Setup uncertainty is 0.25 ns, hold uncertainty 50 ps, and on-chip variation 5% early and late on cells and nets.
+.. include:: generated/lane_budgets.rst
+
+Flat against budgeted slack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make check-flat-timing`` times the top with the four lanes' netlists and each level's sign-off parasitics under the top's constraints, and also each level alone. It writes ``doc/generated/flat_timing.rst``, which gives for every lane port bus, instance, corner and mode the worst bit's flat slack beside the lane-alone slack under the lane's constraints (the budgeted slack) and the top-alone slack through the lane's timing view. The difference is taken bit by bit, and a row is marked where the flat slack of any bit is below its lane-alone slack.
+
+Two groups of rows are marked, and both still meet timing flat. Hold at every lane output (``in_free``, ``tab_idle``, ``tab_rdata``, ``out_*`` and lane 3's ``scan_out``) is worse than budgeted at both corners, for two reasons that the paths show. The lane alone loads each output with 0.500 pF, so its port buffer's edge is slow and arrives late, which the hold check counts in the lane's favour. Flat, the same buffer drives only the short wire to the spine register. At ``tab_idle`` of ``u_lane0`` at the slow corner, for example, the ``sg13g2_buf_1`` at the port takes 1.98 ns alone and 0.31 ns flat. The budget also assumes that the capturing top register sees the clock at the lanes' mean arrival. In the tabulated run the top's ``clk`` registers are clocked 0.41 to 0.73 ns later than the lanes' registers at the slow corner and 0.11 to 0.31 ns later at the fast corner (the table of mean clock arrivals there), and that offset comes straight off the hold slack. The lane with the earliest clock (``u_lane2``) loses most of it.
+
+Setup at ``rst_n`` is worse than budgeted in both modes. The lane's constraint gives the lane the whole period from its port, but flat the pin is driven by the top's reset synchronizer (``u_reset_clk.released``) through a hold delay cell, the scan bypass multiplexer and a tree of ``sg13g2_buf_1`` buffers, which take about 5.8 ns at the slow corner. The top's share of that path is timed only in the top's own constraints and flat.
 
 Sizing
 ------

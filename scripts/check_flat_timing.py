@@ -251,7 +251,7 @@ def write_table(path, results, corners, modes, run, sources):
     # Setup at slow and hold at fast first, then the other two
     order = [("slow", "max"), ("fast", "min"), ("slow", "min"), ("fast", "max")]
     marked = 0
-    header = ["Port", "Instance", "Worst bit", "Flat", "Lane alone", "Top alone", "Difference", "Flat worse"]
+    header = ["Port", "Instance", "Worst bit", "Flat", "Lane alone", "Top alone", "Flat less lane", "Flat worse"]
     for corner, side in order:
         if corner not in corners:
             continue
@@ -403,6 +403,8 @@ def main():
         if not run:
             names = {Path(args.lane_results).name, Path(args.top_results).name}
             run = f"{' and '.join(sorted(names))} at {git_commit()}"
+            if estimated:
+                run += ", parasitics ESTIMATED from placement"
         table_path = Path(args.table)
         marked = write_table(table_path, results, corners, modes, run, arrivals["sources"])
         say(f"flat timing: wrote {table_path}, run {run}, {marked} rows where flat slack is worse than the lane's")

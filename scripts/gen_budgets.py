@@ -156,8 +156,8 @@ def read_constraints(text):
                     for edge in edges:
                         entry["delay"][(side, edge)] = (value, clock[0] if clock else None,
                                                         "-clock_fall" in flags)
-                if "-reference_pin" in flags:
-                    entry["references"].add(side)
+                    if "-reference_pin" in flags:
+                        entry["references"].add(side)
         elif command == "set_driving_cell":
             cell = flags[flags.index("-lib_cell") + 1]
             pin = flags[flags.index("-pin") + 1] if "-pin" in flags else ""
@@ -334,7 +334,7 @@ def port_rows(constraints, traces, directions):
             for name in row["bits"]:
                 items |= traces.get((lane, name), set())
             texts.append(describe_items(items, index))
-        if port.startswith("clk") and row["bits"][0] in clock_ports:
+        if row["bits"][0] in clock_ports:
             register = "clock tree"
         elif len(set(texts)) == 1:
             register = texts[0]
