@@ -94,7 +94,10 @@ signoff:
 	case "$$line" in "views: PASS"*) ;; *) status=1 ;; esac; \
 	exit $$status
 
-ci: model-test check-function check-lane-function ci-flow
+# Continuous integration
+# The function checks and the flow share no files, so they run side by side.
+ci: model-test check-lane-function
+	$(MAKE) --no-print-directory --output-sync=target -j 2 check-function ci-flow
 
 clean:
 	rm -rf build/*
