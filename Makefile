@@ -63,17 +63,20 @@ SIGNOFF_FLOW_CORES = 8
 SIGNOFF_LANE_CORES = 6
 SIGNOFF_TOP_CORES = 12
 SIGNOFF_LOGS = build/logs
+# A rebuild records its figures in runs/signoff.csv, for the commit that
+# follows it; SIGNOFF_RECORD= compares them with the committed ones instead.
+SIGNOFF_RECORD ?= --record
 .PHONY: signoff
 signoff:
 	@mkdir -p $(SIGNOFF_LOGS)
 	@echo "make signoff: lane layout and views"
 	$(MAKE) --no-print-directory lane-routed-views FLOW_CORES=$(SIGNOFF_FLOW_CORES)
 	@echo "make signoff: lane sign-off beside the top's layout"
-	@( $(SIGNOFF) run signoff/dbf_lane.toml -j $(SIGNOFF_LANE_CORES) > $(SIGNOFF_LOGS)/signoff_dbf_lane.log 2>&1 ) & lane=$$!; \
+	@( $(SIGNOFF) run signoff/dbf_lane.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff_dbf_lane.log 2>&1 ) & lane=$$!; \
 	  $(MAKE) --no-print-directory top-repair2 FLOW_CORES=$(SIGNOFF_FLOW_CORES); status=$$?; \
 	  wait $$lane; exit $$status
 	@echo "make signoff: top sign-off"
-	-@$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_TOP_CORES) > $(SIGNOFF_LOGS)/signoff_dbf.log 2>&1
+	-@$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff_dbf.log 2>&1
 	@echo "make signoff: own checks"
 	-@$(MAKE) --no-print-directory own-checks > $(SIGNOFF_LOGS)/own_checks.log 2>&1
 	@echo "make signoff: hand-off views"
