@@ -26,7 +26,7 @@ VIEWS_FILES_top = dbf.gds dbf.lef dbf.v \
 # extracts the final top here.
 VIEWS_LANE_SPEF = $(LANE_SPEF_DIR)/parasitics
 VIEWS_TOP_SPEF = $(VIEWS_WORK)/dbf_parasitics
-VIEWS_LANE_SOURCES = $(LANE_REPAIR2)/6_final.odb \
+VIEWS_LANE_SOURCES = $(LANE_FINAL)/6_final.odb \
   $(addprefix $(LANE_VIEWS_DIR)/,6_final.gds dbf_lane.lef dbf_lane_slow.lib dbf_lane_typ.lib dbf_lane_fast.lib) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_LANE_SPEF)/$(corner).spef) \
   constraints/dbf_lane.sdc scripts/views_netlist.tcl scripts/views_sdc.tcl
@@ -82,13 +82,13 @@ views-lane-copy:
 	done
 
 views-lane-netlist:
-	$(call view_session,dbf_lane_netlist,VIEW_ODB=$(LANE_REPAIR2)/6_final.odb VIEW_OUT=$(VIEWS_DIR)/dbf_lane.v,\
+	$(call view_session,dbf_lane_netlist,VIEW_ODB=$(LANE_FINAL)/6_final.odb VIEW_OUT=$(VIEWS_DIR)/dbf_lane.v,\
 	  scripts/views_netlist.tcl)
 
 $(addprefix views-lane-sdc-,$(VIEW_MODES)): views-lane-sdc-%:
 	$(call view_session,dbf_lane_$*_sdc,\
 	  VIEW_LIBS="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(LANE_SRAMS),$(VIEW_SRAMS)/$(m)_slow_1p08V_125C.lib)" \
-	  VIEW_ODB=$(LANE_REPAIR2)/6_final.odb VIEW_SPEF=$(VIEWS_LANE_SPEF)/slow.spef VIEW_SDC=constraints/dbf_lane.sdc \
+	  VIEW_ODB=$(LANE_FINAL)/6_final.odb VIEW_SPEF=$(VIEWS_LANE_SPEF)/slow.spef VIEW_SDC=constraints/dbf_lane.sdc \
 	  VIEW_MODE_VAR=LANE_MODE VIEW_MODE=$* VIEW_OUT=$(VIEWS_DIR)/dbf_lane_$*.sdc,\
 	  scripts/views_sdc.tcl)
 

@@ -374,7 +374,7 @@ def lane_database(results):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lane-results", default=str(ROOT / "build/dbf_lane/results/ihp-sg13g2/dbf_lane/repair2"))
+    parser.add_argument("--lane-results", default=str(ROOT / "build/dbf_lane/results/ihp-sg13g2/dbf_lane/repair3"))
     parser.add_argument("--lane-base", default=str(ROOT / "build/dbf_lane/results/ihp-sg13g2/dbf_lane/base"))
     parser.add_argument("--top-netlist", default=str(ROOT / "build/dbf/results/ihp-sg13g2/dbf/base/1_2_yosys.v"))
     parser.add_argument("--lane-lib", default=str(ROOT / "build/dbf_lane/views/dbf_lane_slow.lib"))

@@ -6,9 +6,9 @@ design = "designs/dbf_lane.json"
 patience = 4
 
 [vars]
-# The signed-off layout is the variant repaired twice after routing; synthesis
+# The signed-off layout is the variant repaired three times after routing; synthesis
 # stays in base.
-lane = "build/dbf_lane/results/ihp-sg13g2/dbf_lane/repair2"
+lane = "build/dbf_lane/results/ihp-sg13g2/dbf_lane/repair3"
 lane_synth = "build/dbf_lane/results/ihp-sg13g2/dbf_lane/base"
 sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"
 

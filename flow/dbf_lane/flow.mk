@@ -126,11 +126,14 @@ lane-spef-run:
 # extracts it. Slew, capacitance, setup and hold are repaired, the changed
 # nets routed again with antenna repair, the lane filled, and the variant
 # finished to its own 6_final.odb and GDS. The nets that a round adds are
-# timed without parasitics until the next extraction, so a second round
-# repairs what the first left on them. Its variant, repair2, is the layout
-# that sign-off and the top read.
+# timed without parasitics until the next extraction, so later rounds
+# repair what the earlier ones left on them. The last variant, LANE_FINAL,
+# is the layout that sign-off and the top read.
 LANE_REPAIR = $(LANE_WORK)/results/ihp-sg13g2/dbf_lane/repair
 LANE_REPAIR2 = $(LANE_WORK)/results/ihp-sg13g2/dbf_lane/repair2
+LANE_REPAIR3 = $(LANE_WORK)/results/ihp-sg13g2/dbf_lane/repair3
+LANE_FINAL = $(LANE_REPAIR3)
+LANE_REPAIR2_SPEF = $(LANE_WORK)/parasitics_repair2
 LANE_ROUTE_SPEF = $(LANE_WORK)/parasitics_route
 LANE_REPAIR_SPEF = $(LANE_WORK)/parasitics_repair
 LANE_SPEF_DIR = $(LANE_WORK)/parasitics
@@ -185,8 +188,21 @@ $(eval $(call command_stage,lane,repair2,repair-spef,flow/common/route_repair2.t
     REPAIR_SCRIPT=flow/common/route_repair2.tcl REPAIR_MACRO_SLEW=0.505,\
   $(LANE_REPAIR2)/6_final.gds,$(LANE_WORK)))
 
-$(eval $(call command_stage,lane,spef,repair2,$(LANE_SIGNOFF_INPUTS),\
-  $(MAKE) --no-print-directory lane-spef-run SPEF_FROM=$(LANE_REPAIR2) SPEF_OUT=$(LANE_SPEF_DIR),\
+# A third round catches the SRAM inputs whose slew the second round's
+# placement changes pushed over the limit (four pins of 0.60 to 0.66 ns
+# against 0.595 ns on the first lane built this way); it buffers SRAM inputs
+# above 0.45 ns, three quarters of the limit.
+$(eval $(call command_stage,lane,repair2-spef,repair2,$(LANE_SIGNOFF_INPUTS),\
+  $(MAKE) --no-print-directory lane-spef-run SPEF_FROM=$(LANE_REPAIR2) SPEF_OUT=$(LANE_REPAIR2_SPEF),\
+  $(LANE_REPAIR2_SPEF)/parasitics/slow.spef,$(LANE_WORK)))
+
+$(eval $(call command_stage,lane,repair3,repair2-spef,flow/common/route_repair2.tcl $(LANE_LAYOUT),\
+  $(MAKE) --no-print-directory lane-repair-run REPAIR_FROM=$(LANE_REPAIR2) REPAIR_SPEF=$(LANE_REPAIR2_SPEF) REPAIR_VARIANT=repair3 \
+    REPAIR_SCRIPT=flow/common/route_repair2.tcl REPAIR_MACRO_SLEW=0.45,\
+  $(LANE_REPAIR3)/6_final.gds,$(LANE_WORK)))
+
+$(eval $(call command_stage,lane,spef,repair3,$(LANE_SIGNOFF_INPUTS),\
+  $(MAKE) --no-print-directory lane-spef-run SPEF_FROM=$(LANE_FINAL) SPEF_OUT=$(LANE_SPEF_DIR),\
   $(LANE_SPEF_DIR)/parasitics/slow.spef,$(LANE_WORK)))
 
 # The views of the signed-off lane, and its GDS, stand in one folder whose
@@ -195,17 +211,17 @@ LANE_VIEWS_DIR = $(LANE_WORK)/views
 .PHONY: lane-views-publish
 lane-views-publish:
 	@mkdir -p $(LANE_VIEWS_DIR)
-	cp $(addprefix $(LANE_REPAIR2)/,dbf_lane.lef dbf_lane_slow.lib dbf_lane_fast.lib dbf_lane_typ.lib 6_final.gds) $(LANE_VIEWS_DIR)/
-	cp $(addprefix $(LANE_REPAIR2)/,dbf_lane_slow.insertion dbf_lane_fast.insertion dbf_lane_typ.insertion) $(LANE_VIEWS_DIR)/
+	cp $(addprefix $(LANE_FINAL)/,dbf_lane.lef dbf_lane_slow.lib dbf_lane_fast.lib dbf_lane_typ.lib 6_final.gds) $(LANE_VIEWS_DIR)/
+	cp $(addprefix $(LANE_FINAL)/,dbf_lane_slow.insertion dbf_lane_fast.insertion dbf_lane_typ.insertion) $(LANE_VIEWS_DIR)/
 
 $(eval $(call command_stage,lane,routed-views,spef,flow/dbf_lane/views.tcl $(LANE_VIEW_SDC),\
-  $(MAKE) --no-print-directory lane-views-run LANE_VIEW_SOURCE=$(LANE_REPAIR2)/6_final.odb \
-    LANE_VIEW_SPEF=$(LANE_SPEF_DIR)/parasitics/CORNER.spef LANE_VIEW_DIR=$(LANE_REPAIR2) && \
+  $(MAKE) --no-print-directory lane-views-run LANE_VIEW_SOURCE=$(LANE_FINAL)/6_final.odb \
+    LANE_VIEW_SPEF=$(LANE_SPEF_DIR)/parasitics/CORNER.spef LANE_VIEW_DIR=$(LANE_FINAL) && \
   $(MAKE) --no-print-directory lane-views-publish,\
   $(LANE_VIEWS_DIR)/dbf_lane_typ.lib,$(LANE_WORK)))
 
 # Picture of the routed lane
 .PHONY: lane-routed-image
-lane-routed-image: lane-repair2
-	LAYOUT_ODB=$(abspath $(LANE_REPAIR2)/6_final.odb) LAYOUT_IMAGE=$(abspath doc/images/dbf_lane_routed.png) \
+lane-routed-image: lane-repair3
+	LAYOUT_ODB=$(abspath $(LANE_FINAL)/6_final.odb) LAYOUT_IMAGE=$(abspath doc/images/dbf_lane_routed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
