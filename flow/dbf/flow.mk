@@ -171,3 +171,5 @@ top-early-synth: top-synth
 top-routed-image: top-repair2
 	LAYOUT_ODB=$(abspath $(TOP_REPAIR2)/6_final.odb) LAYOUT_IMAGE=$(abspath doc/images/dbf_routed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
+	LAYOUT_ODB=$(abspath $(TOP_REPAIR2)/6_final.odb) LAYOUT_IMAGE=$(abspath doc/images/dbf_routed_small.png) \
+	  LAYOUT_RESOLUTION=8 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
