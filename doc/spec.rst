@@ -235,7 +235,7 @@ Clock gates are ``sg13g2_slgcp_1`` behind the wrapper ``dbf_clock_gate``, with t
 Clock trees
 ~~~~~~~~~~~
 
-Both levels build their trees with the kit's fanout limit of 8 in mind: leaf clusters of at most 8 sinks, buffers every 100 µm, ``sg13g2_buf_16`` throughout. In the routed lane (``runs/2026-12-20-lane-signoff.rst``, sign-off's extraction) the 4,793 register clock pins see a mean insertion delay of 3.164 ns at the slow corner, 2.027 ns at the typical one and 1.399 ns at the fast one, with 0.583 ns between the earliest and the latest pin at the slow corner and 0.242 ns at most between a port register and the mean. The lane's timing views carry that delay in every arc from and to its clock pin.
+Both levels build their trees with the kit's fanout limit of 8 in mind: leaf clusters of at most 8 sinks, buffers every 100 µm, ``sg13g2_buf_16`` throughout. In the routed lane (``runs/2026-12-21-lane-signoff.rst``, sign-off's extraction) the 4,793 register clock pins see a mean insertion delay of 3.208 ns at the slow corner, 2.054 ns at the typical one and 1.418 ns at the fast one, with 0.586 ns between the earliest and the latest pin at the slow corner and 0.276 ns at most between a port register and the mean. The lane's timing views carry that delay in every arc from and to its clock pin.
 
 After the tree, both levels split every clock net with more than 8 loads by place, and give a buffer of the tree's own kind to each group of registers, within 300 µm, on any net where a register's clock pin sees more than 0.15 ns of slew at the slow corner on placement parasitics (``flow/common/clock_leaves.tcl``). The typical-corner limit is 150 ps, and the flow loads only the slow and fast corners. The rule catches long leaves, single registers far from their driver, and registers that the tree builder leaves on a branch net beside the next level's buffers.
 
