@@ -30,7 +30,7 @@ VIEWS_LANE_SOURCES = $(LANE_FINAL)/6_final.odb \
   $(addprefix $(LANE_VIEWS_DIR)/,6_final.gds dbf_lane.lef dbf_lane_slow.lib dbf_lane_typ.lib dbf_lane_fast.lib) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_LANE_SPEF)/$(corner).spef) \
   constraints/dbf_lane.sdc scripts/views_netlist.tcl scripts/views_sdc.tcl
-VIEWS_TOP_SOURCES = $(TOP_REPAIR2)/6_final.odb $(TOP_REPAIR2)/6_final.gds \
+VIEWS_TOP_SOURCES = $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/6_final.gds \
   $(addprefix $(TOP_LANE_VIEWS)/,dbf_lane_slow.lib dbf_lane_typ.lib dbf_lane_fast.lib) \
   constraints/dbf.sdc scripts/views_top.tcl scripts/views_netlist.tcl scripts/views_sdc.tcl
 
@@ -55,8 +55,8 @@ $(eval $(call command_stage,views,lane,,$(VIEWS_LANE_SOURCES),\
   $(MAKE) --no-print-directory -j$(VIEWS_JOBS) views-lane-run && $(call views_level_check,lane),\
   $(VIEWS_DIR)/dbf_lane_shift.sdc,$(VIEWS_WORK)))
 
-$(eval $(call command_stage,views,top-spef,,$(TOP_REPAIR2)/6_final.odb signoff/dbf.toml,\
-  $(MAKE) --no-print-directory top-spef-run TOP_SPEF_FROM=$(TOP_REPAIR2) TOP_SPEF_OUT=$(VIEWS_TOP_SPEF) \
+$(eval $(call command_stage,views,top-spef,,$(TOP_FINAL)/6_final.odb signoff/dbf.toml,\
+  $(MAKE) --no-print-directory top-spef-run TOP_SPEF_FROM=$(TOP_FINAL) TOP_SPEF_OUT=$(VIEWS_TOP_SPEF) \
     > $(VIEWS_LOGS)/dbf_parasitics.log 2>&1 || { tail -20 $(VIEWS_LOGS)/dbf_parasitics.log; exit 1; },\
   $(VIEWS_TOP_SPEF)/parasitics/slow.spef,$(VIEWS_WORK)))
 
@@ -101,18 +101,18 @@ views-top-run: views-top-copy views-top-netlist $(addprefix views-top-lib-,$(VIE
 
 views-top-copy:
 	@echo "views: top GDS, with the lanes merged in, and SPEF"
-	cp -L $(TOP_REPAIR2)/6_final.gds $(VIEWS_DIR)/dbf.gds
+	cp -L $(TOP_FINAL)/6_final.gds $(VIEWS_DIR)/dbf.gds
 	@for corner in $(VIEW_CORNERS); do \
 	  cp -L $(VIEWS_TOP_SPEF)/parasitics/$$corner.spef $(VIEWS_DIR)/dbf_$$corner.spef || exit 1; \
 	done
 
 views-top-netlist:
-	$(call view_session,dbf_netlist,VIEW_ODB=$(TOP_REPAIR2)/6_final.odb VIEW_OUT=$(VIEWS_DIR)/dbf.v,\
+	$(call view_session,dbf_netlist,VIEW_ODB=$(TOP_FINAL)/6_final.odb VIEW_OUT=$(VIEWS_DIR)/dbf.v,\
 	  scripts/views_netlist.tcl)
 
 $(addprefix views-top-lib-,$(VIEW_CORNERS)): views-top-lib-%:
 	$(call view_session,dbf_$*_lib,\
-	  PLATFORM_DIR=$(VIEW_PLATFORM) VIEW_CORNER=$* VIEW_ODB=$(TOP_REPAIR2)/6_final.odb \
+	  PLATFORM_DIR=$(VIEW_PLATFORM) VIEW_CORNER=$* VIEW_ODB=$(TOP_FINAL)/6_final.odb \
 	  VIEW_SPEF=$(VIEWS_TOP_SPEF)/parasitics/$*.spef VIEW_SDC=constraints/dbf.sdc \
 	  VIEW_LANE_DIR=$(TOP_LANE_VIEWS) VIEW_DIR=$(VIEWS_DIR),\
 	  scripts/views_top.tcl)
@@ -120,7 +120,7 @@ $(addprefix views-top-lib-,$(VIEW_CORNERS)): views-top-lib-%:
 $(addprefix views-top-sdc-,$(VIEW_MODES)): views-top-sdc-%:
 	$(call view_session,dbf_$*_sdc,\
 	  VIEW_LIBS="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LANE_VIEWS)/dbf_lane_slow.lib" \
-	  VIEW_ODB=$(TOP_REPAIR2)/6_final.odb VIEW_SPEF=$(VIEWS_TOP_SPEF)/parasitics/slow.spef VIEW_SDC=constraints/dbf.sdc \
+	  VIEW_ODB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(VIEWS_TOP_SPEF)/parasitics/slow.spef VIEW_SDC=constraints/dbf.sdc \
 	  VIEW_MODE_VAR=DBF_MODE VIEW_MODE=$* VIEW_OUT=$(VIEWS_DIR)/dbf_$*.sdc,\
 	  scripts/views_sdc.tcl)
 

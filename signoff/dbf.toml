@@ -5,11 +5,12 @@ design = "designs/dbf.json"
 related_clocks = [["clk", "clk_csr"]]
 
 [vars]
-# The signed-off top is the variant repaired twice after routing; synthesis
+# The signed-off top is the variant repaired twice after routing and changed
+# once more on its extracted clock leaves (eco); synthesis
 # stays in base. The lane's views and GDS are those of its signed-off layout,
 # which make lane-routed-views puts in build/dbf_lane/views.
 lane = "build/dbf_lane/views"
-top = "build/dbf/results/ihp-sg13g2/dbf/repair2"
+top = "build/dbf/results/ihp-sg13g2/dbf/eco"
 top_synth = "build/dbf/results/ihp-sg13g2/dbf/base"
 
 # DRC's extra rules

@@ -70,16 +70,25 @@ proc split_clock_fanout {limit} {
 # clock pin sees more than limit_ns of slew at the slow corner, on placement
 # parasitics, gets its registers grouped by place, each group within span_um
 # along both sides, and each group gets a buffer of the tree's own kind at
-# its centre. The caller reads the constraints and estimates parasitics.
+# its centre. Latches count as registers: the top's lockup latch was left on
+# a net that the rule had split for its flip-flops, at 337 ps. The caller
+# reads the constraints and the parasitics.
 proc is_register_clock {iterm} {
-  if {[[$iterm getMTerm] getName] ne "CLK"} {
-    return 0
+  set master [[[$iterm getInst] getMaster] getName]
+  switch -- [[$iterm getMTerm] getName] {
+    CLK {
+      return [string match "sg13g2_*df*" $master]
+    }
+    GATE -
+    GATE_N {
+      return [string match "sg13g2_dl*" $master]
+    }
   }
-  return [string match "sg13g2_*df*" [[[$iterm getInst] getMaster] getName]]
+  return 0
 }
 
 proc clock_pin_slew {iterm} {
-  set pin [get_pins -quiet "[[$iterm getInst] getName]/CLK"]
+  set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
   if {$pin eq ""} {
     return 0.0
   }

@@ -67,6 +67,9 @@ $(eval $(call flow_stage,top,final,route,\
 # repair2, is the layout that sign-off reads.
 TOP_REPAIR = $(TOP_WORK)/results/ihp-sg13g2/dbf/repair
 TOP_REPAIR2 = $(TOP_WORK)/results/ihp-sg13g2/dbf/repair2
+TOP_ECO = $(TOP_WORK)/results/ihp-sg13g2/dbf/eco
+TOP_FINAL = $(TOP_ECO)
+TOP_SPEF_REPAIR2 = $(TOP_WORK)/parasitics_repair2
 TOP_ROUTE_SPEF = $(TOP_WORK)/parasitics_route
 TOP_SPEF_REPAIR = $(TOP_WORK)/parasitics_repair
 # Extraction reads only the layout, which the previous stage's stamp covers.
@@ -92,6 +95,7 @@ TOP_REPAIR_FROM ?= $(TOP_RESULTS)
 TOP_REPAIR_SPEF ?= $(TOP_ROUTE_SPEF)
 TOP_REPAIR_VARIANT ?= repair
 TOP_REPAIR_SCRIPT ?= flow/common/route_repair.tcl
+TOP_REPAIR_CLOCK ?= flow/dbf/clock_trim.tcl
 TOP_REPAIR_TO = $(TOP_WORK)/results/ihp-sg13g2/dbf/$(TOP_REPAIR_VARIANT)
 top-repair-run:
 	@mkdir -p $(TOP_REPAIR_TO)
@@ -103,7 +107,8 @@ top-repair-run:
 	  FILL_CELLS="$(shell sed -n 's/^export FILL_CELLS = //p' $(TOP_CONFIG))" \
 	  FASTROUTE_TCL=flow/dbf/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  REPAIR_RESULT=$(TOP_REPAIR_TO)/6_1_fill \
-	  REPAIR_CLOCK_TCL=flow/dbf/clock_trim.tcl TOP_FLOW=$(abspath flow/dbf) LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
+	  REPAIR_CLOCK_TCL=$(TOP_REPAIR_CLOCK) FLOW_COMMON=$(abspath flow/common) TOP_FLOW=$(abspath flow/dbf) \
+	  LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
 	  openroad -no_init -threads $(FLOW_CORES) -exit $(TOP_REPAIR_SCRIPT) > $(TOP_WORK)/route_$(TOP_REPAIR_VARIANT).log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/route_$(TOP_REPAIR_VARIANT).log; exit 1; }
 	cp $(TOP_REPAIR_TO)/6_1_fill.sdc $(TOP_REPAIR_TO)/6_final.sdc
@@ -128,6 +133,17 @@ $(eval $(call command_stage,top,repair2,repair-spef,flow/common/route_repair2.tc
   $(MAKE) --no-print-directory top-repair-run TOP_REPAIR_FROM=$(TOP_REPAIR) TOP_REPAIR_SPEF=$(TOP_SPEF_REPAIR) TOP_REPAIR_VARIANT=repair2 \
     TOP_REPAIR_SCRIPT=flow/common/route_repair2.tcl,\
   $(TOP_REPAIR2)/6_final.gds,$(TOP_WORK)))
+
+# Clock leaves once more on the extracted top, as a scripted change of the
+# routed database, with the second round's repair
+$(eval $(call command_stage,top,repair2-spef,repair2,$(TOP_SIGNOFF_INPUTS),\
+  $(MAKE) --no-print-directory top-spef-run TOP_SPEF_FROM=$(TOP_REPAIR2) TOP_SPEF_OUT=$(TOP_SPEF_REPAIR2),\
+  $(TOP_SPEF_REPAIR2)/parasitics/slow.spef,$(TOP_WORK)))
+
+$(eval $(call command_stage,top,eco,repair2-spef,flow/common/route_repair2.tcl flow/dbf/clock_eco.tcl flow/common/clock_leaves.tcl $(TOP_SETTINGS),\
+  $(MAKE) --no-print-directory top-repair-run TOP_REPAIR_FROM=$(TOP_REPAIR2) TOP_REPAIR_SPEF=$(TOP_SPEF_REPAIR2) TOP_REPAIR_VARIANT=eco \
+    TOP_REPAIR_SCRIPT=flow/common/route_repair2.tcl TOP_REPAIR_CLOCK=flow/dbf/clock_eco.tcl,\
+  $(TOP_ECO)/6_final.gds,$(TOP_WORK)))
 
 # Floorplan and scan targets of the placed top
 .PHONY: top-check
@@ -168,8 +184,8 @@ top-early-synth: top-synth
 
 # Picture of the routed top
 .PHONY: top-routed-image
-top-routed-image: top-repair2
-	LAYOUT_ODB=$(abspath $(TOP_REPAIR2)/6_final.odb) LAYOUT_IMAGE=$(abspath doc/images/dbf_routed.png) \
+top-routed-image: top-eco
+	LAYOUT_ODB=$(abspath $(TOP_FINAL)/6_final.odb) LAYOUT_IMAGE=$(abspath doc/images/dbf_routed.png) \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
-	LAYOUT_ODB=$(abspath $(TOP_REPAIR2)/6_final.odb) LAYOUT_IMAGE=$(abspath doc/images/dbf_routed_small.png) \
+	LAYOUT_ODB=$(abspath $(TOP_FINAL)/6_final.odb) LAYOUT_IMAGE=$(abspath doc/images/dbf_routed_small.png) \
 	  LAYOUT_RESOLUTION=8 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_image.tcl
