@@ -148,10 +148,15 @@ proc split_clock_slew {limit_ns span_um} {
     }
     lappend groups $group
     set g 0
+    set index 0
     foreach group $groups {
       set x [expr {int([tcl::mathop::+ {*}[lmap p $group {lindex $p 1}]] / [llength $group])}]
       set y [expr {int([tcl::mathop::+ {*}[lmap p $group {lindex $p 2}]] / [llength $group])}]
-      set name "[$net getName]_leaf_$g"
+      # A net split before keeps its leaves' names
+      while {[$block findNet "[$net getName]_leaf_$index"] ne "NULL"} {
+        incr index
+      }
+      set name "[$net getName]_leaf_$index"
       set buffer [odb::dbInst_create $block $master ${name}_buf]
       set output [odb::dbNet_create $block $name]
       $output setSigType CLOCK
@@ -165,6 +170,7 @@ proc split_clock_slew {limit_ns span_um} {
       [$buffer findITerm A] connect $net
       [$buffer findITerm X] connect $output
       incr g
+      incr index
     }
     puts [format "clock slew: %s, %d registers up to %.3f ns, now %d groups" [$net getName] \
       [llength $registers] $worst $g]
