@@ -3,7 +3,7 @@ Scheldt-DBF integration
 
 ``dbf`` is the Doppler-division MIMO beamformer of the radar SoC, hardened in IHP SG13G2 for 115.2 MHz. It is a hard block of 3,807.84 × 2,986.20 µm that holds its own supply ring and grid, four instances of the hardened lane ``dbf_lane`` and their 20 SRAMs. You place it as one macro, connect its ports, clocks, resets, scan and supply, and time it with the views below. What the ports do is specified in ``doc/interface.rst``, and the arithmetic, clocking and floorplan in ``doc/spec.rst``.
 
-The lane is signed off (``runs/2026-12-20-lane-signoff.rst``). The top is not yet signed off. Its sign-off run passed setup and hold at every corner and mode, DRC, LVS, routing and IR drop, but failed three checks, which are listed under Open items (``runs/2026-12-20-top-signoff.rst``).
+Both levels give SIGNOFF PASS (``runs/2026-12-21-lane-signoff.rst``, ``runs/2026-12-21-top-signoff.rst``). The block is not signed off yet: the project's flat timing misses hold by 21 ps on four paths into ``u_lane3`` at the fast corner (Open items).
 
 Views
 -----
@@ -65,31 +65,31 @@ Each port budget counts from the mean arrival of its clock at the block's own re
      - Typical
      - Fast
      - Record
-   * - ``clk``, the top's registers
-     - 5.62 ns
-     - not measured
-     - 2.50 ns
-     - ``runs/2026-12-20-top-signoff.rst``
-   * - ``clk_csr``, the top's registers
-     - 6.81 ns
-     - not measured
-     - not measured
-     - ``runs/2026-12-20-top-signoff.rst``
+   * - ``clk``, the top's port registers
+     - 5.732 ns
+     - 3.670 ns
+     - 2.557 ns
+     - ``runs/2026-12-21-top-signoff.rst``
+   * - ``clk_csr``, the top's port registers
+     - 5.715 ns
+     - 3.644 ns
+     - 2.546 ns
+     - ``runs/2026-12-21-top-signoff.rst``
    * - ``clk``, the lanes' registers inside ``dbf``
-     - 4.89 to 5.21 ns
+     - 5.782 to 5.835 ns
      - not measured
-     - 2.19 to 2.39 ns
-     - ``runs/2026-12-20-top-signoff.rst``
+     - 2.563 to 2.601 ns
+     - ``runs/2026-12-21-top-signoff.rst``
    * - ``clk``, a lane alone from its own clock pin
-     - 3.164 ns
-     - 2.027 ns
-     - 1.399 ns
-     - ``runs/2026-12-20-lane-signoff.rst``
-   * - port-register skew, the top's ports
-     - 0.43 ns (limit 0.5)
+     - 3.208 ns
+     - 2.054 ns
+     - 1.418 ns
+     - ``runs/2026-12-21-lane-signoff.rst``
+   * - port-register skew, the top's ``clk`` ports
+     - 0.273 ns (limit 0.5)
      - not measured
      - not measured
-     - ``runs/2026-12-20-top-signoff.rst``
+     - ``runs/2026-12-21-top-signoff.rst``
 
 Resets
 ------
@@ -184,13 +184,13 @@ The block is fully scanned. In functional operation ``scan_mode`` and ``scan_en`
      - ``doc/spec.rst``, ``signoff/dbf.toml``
    * - chain length
      - 2,792 to 2,796 flip-flops
-     - ``runs/2026-12-20-top-signoff.rst``
+     - ``runs/2026-12-21-top-signoff.rst``
    * - of which in each lane
      - 599 to 600 a chain
-     - ``runs/2026-12-20-top-signoff.rst``
+     - ``runs/2026-12-21-top-signoff.rst``
    * - scan flip-flops in all
      - 22,342, each on one chain
-     - ``runs/2026-12-20-top-signoff.rst``
+     - ``runs/2026-12-21-top-signoff.rst``
 
 The shift through every chain of the final netlists was simulated (``make check-scan``). No test patterns come with the block, and its fault coverage is not measured.
 
@@ -199,7 +199,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on TopMetal2. They are straps 6 µm wide across the full width of the block, one of each net every 30 µm, and end on the block's own ring of TopMetal1 and TopMetal2 inside its outline. The top's grid lies on TopMetal1 and TopMetal2, and its TopMetal2 straps join the lanes' TopMetal1 supply pins. Each lane carries its own grid on Metal5 and TopMetal1. The SRAMs' array and periphery supplies are both tied to ``VDD``.
 
-The 3% static IR-drop limit a rail is shared out by the specification as 2.0% inside the lane and 1.0% at the top, which gives the whole 3% to the block and reserves no share for your grid. The measured drops are far below that split. Their sum, 0.099%, leaves 2.90% of the rail for the drop in your grid up to the block's straps, as long as the block stays at its measured figure. The top's figure was computed with every TopMetal2 strap held at the supply along its whole length, so it does not include the drop along your feed to them.
+The 3% static IR-drop limit a rail is shared out by the specification as 2.0% inside the lane and 1.0% at the top, which gives the whole 3% to the block and reserves no share for your grid. The measured drops are far below that split. Their sum, 0.098%, leaves 2.90% of the rail for the drop in your grid up to the block's straps, as long as the block stays at its measured figure. The top's figure was computed with every TopMetal2 strap held at the supply along its whole length, so it does not include the drop along your feed to them.
 
 .. list-table::
    :header-rows: 1
@@ -209,21 +209,21 @@ The 3% static IR-drop limit a rail is shared out by the specification as 2.0% in
      - Limit
      - Record
    * - static IR drop, lane, fed at its TopMetal1 pins
-     - 0.049% (0.586 mV)
+     - 0.054%
      - 2.0%
-     - ``runs/2026-12-20-lane-signoff.rst``
+     - ``runs/2026-12-21-lane-signoff.rst``
    * - static IR drop, top, fed at its TopMetal2 straps
-     - 0.050% (0.604 mV)
+     - 0.044%
      - 1.0%
-     - ``runs/2026-12-20-top-signoff.rst``
+     - ``runs/2026-12-21-top-signoff.rst``
    * - sum of both levels
-     - 0.099%
+     - 0.098%
      - 3.0%
-     - ``runs/2026-12-20-top-signoff.rst``
+     - ``runs/2026-12-21-top-signoff.rst``
    * - power, typical corner, sustained workload
-     - 214.92 mW, of which each lane 47.63 mW
+     - 219.55 mW, of which each lane 48.48 mW
      - none
-     - ``runs/2026-12-20-top-signoff.rst``
+     - ``runs/2026-12-21-top-signoff.rst``
 
 Power at the slow and fast corners is not measured.
 
@@ -252,7 +252,7 @@ The flow and sign-off read the platform's copy of the standard-cell Liberty (``/
      - 0.1.4
      - 4 November 2025
 
-The two differ in about 5,000 lines of each corner's file. Under the kit's revision the slow corner is slower on the worst paths. The lane's worst setup path, the grouper's receiver sum (``u_grouper.word_magnitude[0]`` to ``u_grouper.sum[62]``), reads −0.199 ns where sign-off reads +0.119 ns, in the lane alone as well as flat (``runs/2026-12-20-top-signoff.rst``). One timing session of the lane was run with each revision to confirm it: the lane's signed-off layout, sign-off's slow SPEF, the lane's constraints of its sign-off in functional mode and the kit's SRAM Liberty, at the slow corner. It gave +0.119 ns with the platform's copy and −0.199 ns with the kit's, with a total negative slack of −0.624 ns. On the receiver sum the data arrives 0.29 ns later with the kit's revision, spread over every gate of the carry chain. If your sign-off reads revision 0.1.4, expect that path and its neighbours to fail, and time ``dbf`` with the same revision that you use for it.
+The two differ in about 5,000 lines of each corner's file. Under the kit's revision the slow corner is slower on the worst paths. The lane's worst setup path, the grouper's receiver sum (``u_grouper.word_magnitude[0]`` to ``u_grouper.sum[62]``), read −0.199 ns where sign-off read +0.119 ns on the first signed-off lane, in the lane alone as well as flat (``runs/2026-12-20-top-signoff.rst``). One timing session of that lane was run with each revision to confirm it: its signed-off layout, sign-off's slow SPEF, the lane's constraints of its sign-off in functional mode and the kit's SRAM Liberty, at the slow corner. It gave +0.119 ns with the platform's copy and −0.199 ns with the kit's, with a total negative slack of −0.624 ns. On the receiver sum the data arrives 0.29 ns later with the kit's revision, spread over every gate of the carry chain. If your sign-off reads revision 0.1.4, expect that path and its neighbours to fail, and time ``dbf`` with the same revision that you use for it.
 
 What was not checked
 --------------------
@@ -277,7 +277,7 @@ What was not checked
      - none
    * - capture and fault coverage of scan
      - Only the shift through every chain is simulated.
-     - ``runs/2026-12-20-top-signoff.rst``
+     - ``runs/2026-12-21-top-signoff.rst``
    * - power at the slow and fast corners
      - Sign-off reports power at the typical corner alone.
      - both sign-off records
@@ -293,15 +293,9 @@ These stand in ``signoff/pending`` or fail a target of the project's own checks,
    * - Item
      - Figure
      - Record
-   * - slew on the scan links from ``u_lane1`` to ``u_lane2`` and from ``u_lane2`` to ``u_lane3``, slow corner
-     - 2.721 and 2.564 ns (limit 2.507 ns)
-     - ``runs/2026-12-20-top-signoff.rst``
-   * - clock slew at ``g_spine[3].u_west.lane_free``, typical corner
-     - 232.9 ps (limit 150 ps), 1 of 3,171 clock pins
-     - ``runs/2026-12-20-top-signoff.rst``
-   * - gate-level simulation of the final top netlist
-     - fails from one of three random starts
-     - ``runs/2026-12-20-top-signoff.rst``
-   * - clock skew between the top's and the lanes' registers
-     - 730 ps slow, 309 ps fast (limit 300 ps)
-     - ``runs/2026-12-20-top-signoff.rst``
+   * - flat hold from ``g_spine[3].u_west.in_data`` into ``u_lane3``, fast corner
+     - −0.021 ns, 4 endpoints, −0.066 ns in all
+     - ``runs/2026-12-21-top-signoff.rst``
+   * - slew at the lane's SRAM data inputs, slow corner
+     - 0.588 ns against 0.595 ns, met with little margin
+     - ``runs/2026-12-21-lane-signoff.rst``

@@ -307,9 +307,9 @@ Flat against budgeted slack
 
 ``make check-flat-timing`` times the top with the four lanes' netlists and each level's sign-off parasitics under the top's constraints, and also each level alone. It writes ``doc/generated/flat_timing.rst``, which gives for every lane port bus, instance, corner and mode the worst bit's flat slack beside the lane-alone slack under the lane's constraints (the budgeted slack) and the top-alone slack through the lane's timing view. The difference is taken bit by bit, and a row is marked where the flat slack of any bit is below its lane-alone slack.
 
-Two groups of rows are marked, and both still meet timing flat. Hold at every lane output (``in_free``, ``tab_idle``, ``tab_rdata``, ``out_*`` and lane 3's ``scan_out``) is worse than budgeted at both corners, for two reasons that the paths show. The lane alone loads each output with 0.500 pF, so its port buffer's edge is slow and arrives late, which the hold check counts in the lane's favour. Flat, the same buffer drives only the short wire to the spine register. At ``tab_idle`` of ``u_lane0`` at the slow corner, for example, the ``sg13g2_buf_1`` at the port takes 1.98 ns alone and 0.31 ns flat. The budget also assumes that the capturing top register sees the clock at the lanes' mean arrival. In the tabulated run the top's ``clk`` registers are clocked 0.41 to 0.73 ns later than the lanes' registers at the slow corner and 0.11 to 0.31 ns later at the fast corner (the table of mean clock arrivals there), and that offset comes straight off the hold slack. The lane with the earliest clock (``u_lane2``) loses most of it.
+Three groups of rows are marked in the table of ``runs/2026-12-21-top-signoff.rst``. Hold at the lane inputs from the west spine (``in_data``, ``in_abort``, ``in_first``, ``in_tag``, ``tab_*``) is worse than budgeted wherever the capturing lane register sees the clock after its lane's mean and the launching spine register before the top's mean, because the lanes' clock branch shares no clock path with the top's registers, so the 5% derates get no reconvergence credit. At ``u_lane3``'s ``in_data`` it misses by 21 ps at the fast corner, which is open (``signoff/pending``, ``flat_timing``). Hold at the lane outputs (``in_free``, ``tab_idle``, ``tab_rdata``, ``out_*``, lane 3's ``scan_out``) is worse than budgeted because the lane alone loads each output with 0.500 pF, for minimum delays as well, so its port buffer switches later than with the short top wire that it drives flat. These rows still meet hold flat.
 
-Setup at ``rst_n`` is worse than budgeted in both modes. The lane's constraint gives the lane the whole period from its port, but flat the pin is driven by the top's reset synchronizer (``u_reset_clk.released``) through a hold delay cell, the scan bypass multiplexer and a tree of ``sg13g2_buf_1`` buffers, which take about 5.8 ns at the slow corner. The top's share of that path is timed only in the top's own constraints and flat.
+Setup at ``rst_n`` is worse than budgeted in both modes. The lane's constraint gives the lane the whole period from its port, but flat the pin is driven by the top's reset synchronizer (``u_reset_clk.released``) through the scan bypass multiplexer and a buffer tree. The top's share of that path is timed only in the top's own constraints and flat, where it meets its bound.
 
 Sizing
 ------

@@ -87,3 +87,30 @@ Each row is one run of the flow; its record, where one was written, is beside th
      - 0
      - 0 (main deck), LVS clean
      - 367,643 of the top's own cells; 88.2% of the core with the lanes
+   * - ``2026-12-21-top-clock`` (development top)
+     - ``dbf``
+     - GDS on the first lane's views, clock branch and chains, two repair rounds, whole sign-off
+     - +0.169 (sign-off)
+     - 0
+     - +0.064 fast, +0.384 slow (sign-off)
+     - 0
+     - 0 (main deck), LVS clean
+     - 388,458 of the top's own cells
+   * - ``2026-12-21-lane-signoff``
+     - ``dbf_lane``
+     - GDS from ``make signoff``, three repair rounds after routing, whole sign-off: SIGNOFF PASS
+     - +0.135 (sign-off)
+     - 0
+     - +0.049 fast, +0.225 slow (sign-off)
+     - 0
+     - 0 (main deck), LVS clean
+     - 776,607 (63.5%)
+   * - ``2026-12-21-top-signoff``
+     - ``dbf``
+     - GDS from ``make signoff`` on the lane's views, two repair rounds and a scripted clock change after routing, whole sign-off: SIGNOFF PASS; own flat timing misses hold by 0.021 ns
+     - +0.136 (sign-off)
+     - 0
+     - +0.054 fast, +0.257 slow (sign-off); −0.021 fast flat
+     - 0
+     - 0 (main deck), LVS clean
+     - 388,594 of the top's own cells; 88.4% of the core with the lanes
