@@ -3,7 +3,7 @@ Scheldt-DBF integration
 
 ``dbf`` is the Doppler-division MIMO beamformer of the radar SoC, hardened in IHP SG13G2 for 115.2 MHz. It is a hard block of 3,807.84 × 2,986.20 µm that holds its own supply ring and grid, four instances of the hardened lane ``dbf_lane`` and their 20 SRAMs. You place it as one macro, connect its ports, clocks, resets, scan and supply, and time it with the views below. What the ports do is specified in ``doc/interface.rst``, and the arithmetic, clocking and floorplan in ``doc/spec.rst``.
 
-Both levels give SIGNOFF PASS (``runs/2026-12-21-lane-signoff.rst``, ``runs/2026-12-21-top-signoff.rst``). The block is not signed off yet: the project's flat timing misses hold by 21 ps on four paths into ``u_lane3`` at the fast corner (Open items).
+Both levels give SIGNOFF PASS (``runs/2026-12-21-lane-signoff.rst``, ``runs/2026-12-21-top-signoff.rst``). The block is not signed off yet: the project's flat timing misses hold by 21 ps on seven paths into ``u_lane3`` at the fast corner (Open items).
 
 Views
 -----
@@ -294,7 +294,7 @@ These stand in ``signoff/pending`` or fail a target of the project's own checks,
      - Figure
      - Record
    * - flat hold from ``g_spine[3].u_west.in_data`` into ``u_lane3``, fast corner
-     - −0.021 ns, 4 endpoints, −0.066 ns in all
+     - −0.021 ns, 7 endpoints below zero, −0.066 ns in all
      - ``runs/2026-12-21-top-signoff.rst``
    * - slew at the lane's SRAM data inputs, slow corner
      - 0.588 ns against 0.595 ns, met with little margin

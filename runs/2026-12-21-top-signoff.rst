@@ -126,7 +126,7 @@ Own checks
      - lane 8 chains of 599 to 600, 4,793 of 4,793 scan flip-flops; top 8 chains of 2,792 to 2,796 through all four lanes, 22,342 of 22,342
    * - flat timing
      - **FAIL**
-     - setup +0.135 ns slow; hold +0.225 ns slow and −0.021 ns fast, on four bits of ``in_data`` into ``u_lane3``
+     - setup +0.135 ns slow; hold +0.225 ns slow and −0.021 ns fast, on seven bits of ``in_data`` into ``u_lane3``
 
 The flat miss:
 

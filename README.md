@@ -6,7 +6,7 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-The design is not signed off yet. Both levels give SIGNOFF PASS, but the own flat timing check misses hold by 21 ps on four paths into one lane, and the run was not one uninterrupted `make signoff` (open items). A `make signoff` run, started in a fresh clone with an empty build folder, built both levels from synthesis (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`); its figures below come from the layouts of the flow at commit "Give a split clock net's new leaves names that its earlier leaves do not have". The sign-off command is `signoff` 1.6d.
+The design is not signed off yet. Both levels give SIGNOFF PASS, but the own flat timing check misses hold by 21 ps on seven paths into one lane, and the run was not one uninterrupted `make signoff` (open items). A `make signoff` run, started in a fresh clone with an empty build folder, built both levels from synthesis (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`); its figures below come from the layouts of the flow at commit "Give a split clock net's new leaves names that its earlier leaves do not have". The sign-off command is `signoff` 1.6d.
 
 - **`dbf_lane`: SIGNOFF PASS**, 28 checks passed, `signoff/pending` empty, on the lane repaired three times after routing.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by their final views; `signoff/pending` held no row of its checks (it now holds the own flat timing miss, under a key without a colon).
@@ -25,7 +25,7 @@ The design is not signed off yet. Both levels give SIGNOFF PASS, but the own fla
 | Setup, top | ≥ 0 ns | +0.136 ns at the slow corner, sign-off (lanes by their views) | `runs/2026-12-21-top-signoff.rst` |
 | Hold, top | ≥ 0 ns | +0.054 ns fast, +0.257 ns slow, sign-off | `runs/2026-12-21-top-signoff.rst` |
 | Clock skew across levels | ≤ 300 ps between the mean arrivals of top and lane registers | 103 ps slow, 44 ps fast (lanes late), own | `runs/2026-12-21-top-signoff.rst` |
-| Flat timing, every lane port | budgets of `doc/spec.rst` | **missed:** hold at `u_lane3`'s `in_data` −0.021 ns at the fast corner (4 endpoints, −0.066 ns in all); every other port of all four lanes meets setup and hold, slow and fast, func and shift, own | `runs/2026-12-21-top-signoff.rst`, `doc/generated/flat_timing.rst` |
+| Flat timing, every lane port | budgets of `doc/spec.rst` | **missed:** hold at `u_lane3`'s `in_data` −0.021 ns at the fast corner (7 endpoints below zero, −0.066 ns in all); every other port of all four lanes meets setup and hold, slow and fast, func and shift, own | `runs/2026-12-21-top-signoff.rst`, `doc/generated/flat_timing.rst` |
 | Flat timing, whole design | ≥ 0 ns | setup +0.135 ns slow; hold +0.225 ns slow, **−0.021 ns fast** (the same paths), own | `runs/2026-12-21-top-signoff.rst` |
 | SRAM read paths and SRAM input hold (review R6) | ≥ 0 ns | read +0.644 ns slow, input hold +0.072 ns fast, flat, own | `runs/2026-12-21-top-signoff.rst` |
 | Clock offset `clk_csr` to `clk` | ≤ 50 ps between the mean arrivals of their port registers | −17 ps slow, −26 ps typical, −10 ps fast, sign-off's figures, own check | `runs/2026-12-21-top-signoff.rst` |
@@ -78,7 +78,7 @@ No test catches these mutants of the last runs. None can be seen at the ports in
 
 ## Open items
 
-- **Flat hold into lane 3 (own flat timing check, in `signoff/pending` as `flat_timing`).** Four paths from the top's `g_spine[3].u_west.in_data` registers into `u_lane3`'s `beat_data` registers miss hold by up to 21 ps at the fast corner (`g_spine[3].u_west.in_data[10]` clocked at 2.267 ns, `u_lane3/beat_data[10]` at 2.778 ns). Both levels meet hold alone, the top by its view of the lane (+0.054 ns); flat, the lanes' branch shares no clock path with the top's registers, so the derates get no reconvergence credit (review finding C5). The fix, a scripted hold change of the routed top judged by flat timing, or the lanes' branch hung from the registers' delay chain, has not been made.
+- **Flat hold into lane 3 (own flat timing check, in `signoff/pending` as `flat_timing`).** Seven paths from the top's `g_spine[3].u_west.in_data` registers into `u_lane3`'s `beat_data` registers miss hold by up to 21 ps at the fast corner (`g_spine[3].u_west.in_data[10]` clocked at 2.267 ns, `u_lane3/beat_data[10]` at 2.778 ns). Both levels meet hold alone, the top by its view of the lane (+0.054 ns); flat, the lanes' branch shares no clock path with the top's registers, so the derates get no reconvergence credit (review finding C5). The fix, a scripted hold change of the routed top judged by flat timing, or the lanes' branch hung from the registers' delay chain, has not been made.
 - **One uninterrupted `make signoff` from a clean checkout** of this commit has not been run. The figures above come from a run that was changed while it ran (Status).
 - **Release 1.0** is not declared and `signoff run --release` has not been run; it needs the two items above first.
 - **SRAM input slew in the lane:** 0.588 ns against 0.595 ns at the slow corner (`g_cube[1]` `A_DIN[24]`). Each repair round buffers the inputs that it reads above its threshold, and its placement changes push others up in the strip between the cube SRAM rows (`runs/2026-12-21-lane-signoff.rst`).
