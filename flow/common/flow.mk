@@ -12,7 +12,9 @@ FLOW_DONT_USE = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
 
 # Run ORFS targets for one level: $(call orfs,CONFIG,WORK_HOME,TARGETS,EXTRA)
-orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The targets run in order, one at a time: a parallel make passes its job
+# slots down, and ORFS's step targets do not depend on each other.
+orfs = $(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
   FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(1)) WORK_HOME=$(abspath $(2)) \
   FLOW_VARIANT=base NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(4) $(3)
 

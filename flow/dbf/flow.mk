@@ -112,7 +112,7 @@ top-repair-run:
 	  openroad -no_init -threads $(FLOW_CORES) -exit $(TOP_REPAIR_SCRIPT) > $(TOP_WORK)/route_$(TOP_REPAIR_VARIANT).log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/route_$(TOP_REPAIR_VARIANT).log; exit 1; }
 	cp $(TOP_REPAIR_TO)/6_1_fill.sdc $(TOP_REPAIR_TO)/6_final.sdc
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) WORK_HOME=$(abspath $(TOP_WORK)) \
 	  FLOW_VARIANT=$(TOP_REPAIR_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(TOP_SOURCES) \
 	  do-6_report do-gds

@@ -166,7 +166,7 @@ lane-repair-run:
 	  openroad -no_init -threads $(FLOW_CORES) -exit $(REPAIR_SCRIPT) > $(LANE_WORK)/route_$(REPAIR_VARIANT).log 2>&1 \
 	  || { tail -20 $(LANE_WORK)/route_$(REPAIR_VARIANT).log; exit 1; }
 	cp $(REPAIR_TO)/6_1_fill.sdc $(REPAIR_TO)/6_final.sdc
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	$(MAKE) --no-print-directory -j 1 -f $(FLOW_HOME)/Makefile \
 	  FLOW_HOME=$(FLOW_HOME) DESIGN_CONFIG=$(abspath $(LANE_CONFIG)) WORK_HOME=$(abspath $(LANE_WORK)) \
 	  FLOW_VARIANT=$(REPAIR_VARIANT) NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)" $(LANE_SOURCES) \
 	  do-6_report do-gds
