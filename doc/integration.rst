@@ -3,7 +3,7 @@ Scheldt-DBF integration
 
 ``dbf`` is the Doppler-division MIMO beamformer of the radar SoC, hardened in IHP SG13G2 for 115.2 MHz. It is a hard block of 3,807.84 × 2,986.20 µm that holds its own supply ring and grid, four instances of the hardened lane ``dbf_lane`` and their 20 SRAMs. You place it as one macro, connect its ports, clocks, resets, scan and supply, and time it with the views below. What the ports do is specified in ``doc/interface.rst``, and the arithmetic, clocking and floorplan in ``doc/spec.rst``.
 
-Both levels give SIGNOFF PASS (``runs/2026-12-21-lane-signoff.rst``, ``runs/2026-12-21-top-signoff.rst``). The block is not signed off yet: the project's flat timing misses hold by 21 ps on seven paths into ``u_lane3`` at the fast corner (Open items).
+Both levels give SIGNOFF PASS (``runs/2026-12-21-lane-signoff.rst``, ``runs/2026-12-21-top-signoff.rst``). The project's own checks pass as well, flat timing among them. The run that made these figures was changed while it ran, and a single uninterrupted ``make signoff`` from a clean checkout has not been run yet (``README.md``).
 
 Views
 -----
@@ -66,9 +66,9 @@ Each port budget counts from the mean arrival of its clock at the block's own re
      - Fast
      - Record
    * - ``clk``, the top's port registers
-     - 5.732 ns
-     - 3.670 ns
-     - 2.557 ns
+     - 5.734 ns
+     - 3.671 ns
+     - 2.558 ns
      - ``runs/2026-12-21-top-signoff.rst``
    * - ``clk_csr``, the top's port registers
      - 5.715 ns
@@ -76,9 +76,9 @@ Each port budget counts from the mean arrival of its clock at the block's own re
      - 2.546 ns
      - ``runs/2026-12-21-top-signoff.rst``
    * - ``clk``, the lanes' registers inside ``dbf``
-     - 5.782 to 5.835 ns
+     - 5.782 to 5.825 ns
      - not measured
-     - 2.563 to 2.601 ns
+     - 2.563 to 2.593 ns
      - ``runs/2026-12-21-top-signoff.rst``
    * - ``clk``, a lane alone from its own clock pin
      - 3.208 ns
@@ -86,7 +86,7 @@ Each port budget counts from the mean arrival of its clock at the block's own re
      - 1.418 ns
      - ``runs/2026-12-21-lane-signoff.rst``
    * - port-register skew, the top's ``clk`` ports
-     - 0.273 ns (limit 0.5)
+     - 0.275 ns (limit 0.5)
      - not measured
      - not measured
      - ``runs/2026-12-21-top-signoff.rst``
@@ -199,7 +199,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on TopMetal2. They are straps 6 µm wide across the full width of the block, one of each net every 30 µm, and end on the block's own ring of TopMetal1 and TopMetal2 inside its outline. The top's grid lies on TopMetal1 and TopMetal2, and its TopMetal2 straps join the lanes' TopMetal1 supply pins. Each lane carries its own grid on Metal5 and TopMetal1. The SRAMs' array and periphery supplies are both tied to ``VDD``.
 
-The 3% static IR-drop limit a rail is shared out by the specification as 2.0% inside the lane and 1.0% at the top, which gives the whole 3% to the block and reserves no share for your grid. The measured drops are far below that split. Their sum, 0.098%, leaves 2.90% of the rail for the drop in your grid up to the block's straps, as long as the block stays at its measured figure. The top's figure was computed with every TopMetal2 strap held at the supply along its whole length, so it does not include the drop along your feed to them.
+The 3% static IR-drop limit a rail is shared out by the specification as 2.0% inside the lane and 1.0% at the top, which gives the whole 3% to the block and reserves no share for your grid. The measured drops are far below that split. Their sum, 0.099%, leaves 2.90% of the rail for the drop in your grid up to the block's straps, as long as the block stays at its measured figure. The top's figure was computed with every TopMetal2 strap held at the supply along its whole length, so it does not include the drop along your feed to them.
 
 .. list-table::
    :header-rows: 1
@@ -213,15 +213,15 @@ The 3% static IR-drop limit a rail is shared out by the specification as 2.0% in
      - 2.0%
      - ``runs/2026-12-21-lane-signoff.rst``
    * - static IR drop, top, fed at its TopMetal2 straps
-     - 0.044%
+     - 0.045%
      - 1.0%
      - ``runs/2026-12-21-top-signoff.rst``
    * - sum of both levels
-     - 0.098%
+     - 0.099%
      - 3.0%
      - ``runs/2026-12-21-top-signoff.rst``
    * - power, typical corner, sustained workload
-     - 219.55 mW, of which each lane 48.48 mW
+     - 219.61 mW, of which each lane 48.48 mW
      - none
      - ``runs/2026-12-21-top-signoff.rst``
 
@@ -285,7 +285,7 @@ What was not checked
 Open items
 ----------
 
-These stand in ``signoff/pending`` or fail a target of the project's own checks, and each is open at hand-off.
+Nothing stands in ``signoff/pending``. These are met with little margin or are open at hand-off.
 
 .. list-table::
    :header-rows: 1
@@ -293,9 +293,6 @@ These stand in ``signoff/pending`` or fail a target of the project's own checks,
    * - Item
      - Figure
      - Record
-   * - flat hold from ``g_spine[3].u_west.in_data`` into ``u_lane3``, fast corner
-     - −0.021 ns, 7 endpoints below zero, −0.066 ns in all
-     - ``runs/2026-12-21-top-signoff.rst``
    * - slew at the lane's SRAM data inputs, slow corner
      - 0.588 ns against 0.595 ns, met with little margin
      - ``runs/2026-12-21-lane-signoff.rst``

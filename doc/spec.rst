@@ -307,7 +307,7 @@ Flat against budgeted slack
 
 ``make check-flat-timing`` times the top with the four lanes' netlists and each level's sign-off parasitics under the top's constraints, and also each level alone. It writes ``doc/generated/flat_timing.rst``, which gives for every lane port bus, instance, corner and mode the worst bit's flat slack beside the lane-alone slack under the lane's constraints (the budgeted slack) and the top-alone slack through the lane's timing view. The difference is taken bit by bit, and a row is marked where the flat slack of any bit is below its lane-alone slack.
 
-Three groups of rows are marked in the table of ``runs/2026-12-21-top-signoff.rst``. Hold at the lane inputs from the west spine (``in_data``, ``in_abort``, ``in_first``, ``in_tag``, ``tab_*``) is worse than budgeted wherever the capturing lane register sees the clock after its lane's mean and the launching spine register before the top's mean, because the lanes' clock branch shares no clock path with the top's registers, so the 5% derates get no reconvergence credit. At ``u_lane3``'s ``in_data`` it misses by 21 ps at the fast corner, which is open (``signoff/pending``, ``flat_timing``). Hold at the lane outputs (``in_free``, ``tab_idle``, ``tab_rdata``, ``out_*``, lane 3's ``scan_out``) is worse than budgeted because the lane alone loads each output with 0.500 pF, for minimum delays as well, so its port buffer switches later than with the short top wire that it drives flat. These rows still meet hold flat.
+Three groups of rows are marked in the table of ``runs/2026-12-21-top-signoff.rst``. Hold at the lane inputs from the west spine (``in_data``, ``in_abort``, ``in_first``, ``in_tag``, ``tab_*``) is worse than budgeted wherever the capturing lane register sees the clock after its lane's mean and the launching spine register before the top's mean, because the lanes' clock branch shares no clock path with the top's registers, so the 5% derates get no reconvergence credit. At ``u_lane3``'s ``in_data`` it missed by 21 ps at the fast corner until the top's scripted change after routing kept 0.10 ns more hold room at every lane input, and it now meets hold. Hold at the lane outputs (``in_free``, ``tab_idle``, ``tab_rdata``, ``out_*``, lane 3's ``scan_out``) is worse than budgeted because the lane alone loads each output with 0.500 pF, for minimum delays as well, so its port buffer switches later than with the short top wire that it drives flat. These rows still meet hold flat.
 
 Setup at ``rst_n`` is worse than budgeted in both modes. The lane's constraint gives the lane the whole period from its port, but flat the pin is driven by the top's reset synchronizer (``u_reset_clk.released``) through the scan bypass multiplexer and a buffer tree. The top's share of that path is timed only in the top's own constraints and flat, where it meets its bound.
 

@@ -143,5 +143,64 @@ The flat miss:
       0.000    2.828   clock reconvergence pessimism
                       -0.021   slack (VIOLATED)
 
-The top's register sees the clock 0.29 ns before the top's mean and the lane's register 0.18 ns after lane 3's mean, and no part of the two clock paths is shared, so the 5% derates get no reconvergence credit. The top alone, through the lane's view, reads +0.054 ns at the same pin; the 75 ps between the two readings was not traced further. This stays open in ``signoff/pending`` under the key ``flat_timing``.
+The top's register sees the clock 0.29 ns before the top's mean and the lane's register 0.18 ns after lane 3's mean, and no part of the two clock paths is shared, so the 5% derates get no reconvergence credit. The top alone, through the lane's view, reads +0.054 ns at the same pin; the 75 ps between the two readings was not traced further. It was first listed in ``signoff/pending`` under the key ``flat_timing``.
+
+Hold room at the lane inputs
+----------------------------
+
+Only lane 3 had inputs whose hold slack at the top's side, through the lane's view, was under 0.15 ns (74 of them); lanes 0 to 2 had none, and the inputs' flat setup slack was at least 2.85 ns. The scripted change of the routed top (``flow/dbf/clock_eco.tcl``) therefore also gives the lanes' clock pins 0.10 ns more hold uncertainty for its hold repair, so that the top's side of every lane input keeps that room. The change was run again from the second round's layout:
+
+.. code-block:: text
+
+   clock slew: net10224, 1 registers up to 0.393 ns, now 1 groups
+   [INFO RSZ-0032] Inserted 74 hold buffers.
+   route repair: 441 nets to route again
+
+Sign-off, own checks and views on that layout, with the commands of ``make signoff``:
+
+.. code-block:: text
+
+   figures: bench_range_bin_cycles=512 synth_cells=6934 die_area_um2=1.1371e+07 core_area_um2=1.108e+07
+            cell_area_um2=3.8981e+05 wire_length_um=2.0119e+06 power_mw=219.61 period_ns=8.68
+            setup_slack_ns=0.13594 hold_slack_ns=0.051152 timed_endpoints=15198 exceptions=8
+            excepted_endpoints=786 max_delays_ns=48.68
+   SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+   make signoff: dbf_lane: SIGNOFF PASS dbf_lane: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   make signoff: dbf: SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, faults, record
+   make signoff: own check check-reset-x PASS
+   make signoff: own check check-flat-timing PASS
+   make signoff: own check check-targets PASS
+   make signoff: own check check-scan PASS
+   make signoff: views: PASS, every view in build/views
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First scripted change
+     - With the hold room
+   * - flat hold, fast corner, whole design
+     - −0.021 ns (``u_lane3`` ``in_data[10]``)
+     - +0.051 ns
+   * - flat setup, slow corner, whole design
+     - +0.135 ns
+     - +0.135 ns
+   * - sign-off hold, fast / slow
+     - +0.054 / +0.257 ns
+     - +0.051 / +0.248 ns
+   * - clock skew across levels, slow / fast
+     - 103 / 44 ps
+     - 92 / 35 ps
+   * - ``clk_csr`` to ``clk``, slow / typical / fast
+     - −17 / −26 / −10 ps
+     - −18 / −27 / −11 ps
+   * - clock slew, typical corner
+     - 76.3 ps
+     - 78.1 ps
+   * - static IR drop, power
+     - 0.044%, 219.55 mW
+     - 0.045%, 219.61 mW
+
+``signoff/pending`` is empty again. The flat timing table of this layout is ``doc/generated/flat_timing.rst``.
 

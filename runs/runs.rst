@@ -107,10 +107,10 @@ Each row is one run of the flow; its record, where one was written, is beside th
      - 776,607 (63.5%)
    * - ``2026-12-21-top-signoff``
      - ``dbf``
-     - GDS from ``make signoff`` on the lane's views, two repair rounds and a scripted clock change after routing, whole sign-off: SIGNOFF PASS; own flat timing misses hold by 0.021 ns
+     - GDS from ``make signoff`` on the lane's views, two repair rounds and a scripted clock and hold change after routing, whole sign-off: SIGNOFF PASS, every own check PASS (the first scripted change missed flat hold by 0.021 ns)
      - +0.136 (sign-off)
      - 0
-     - +0.054 fast, +0.257 slow (sign-off); −0.021 fast flat
+     - +0.051 fast, +0.248 slow (sign-off); +0.051 fast flat
      - 0
      - 0 (main deck), LVS clean
-     - 388,594 of the top's own cells; 88.4% of the core with the lanes
+     - 389,813 of the top's own cells; 88.4% of the core with the lanes

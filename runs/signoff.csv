@@ -1,18 +1,18 @@
 name,figure,value
 dbf,bench_range_bin_cycles,512
-dbf,cell_area_um2,388594
+dbf,cell_area_um2,389813
 dbf,core_area_um2,1.10797e+07
 dbf,die_area_um2,1.1371e+07
 dbf,excepted_endpoints,786
 dbf,exceptions,8
-dbf,hold_slack_ns,0.053658
+dbf,hold_slack_ns,0.051152
 dbf,max_delays_ns,48.68
 dbf,period_ns,8.68
-dbf,power_mw,219.552
-dbf,setup_slack_ns,0.135937
+dbf,power_mw,219.611
+dbf,setup_slack_ns,0.135938
 dbf,synth_cells,6934
 dbf,timed_endpoints,15198
-dbf,wire_length_um,1.99285e+06
+dbf,wire_length_um,2.01192e+06
 dbf_lane,bench_range_bin_cycles,512
 dbf_lane,cell_area_um2,776607
 dbf_lane,core_area_um2,2.32011e+06

@@ -6,11 +6,12 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-The design is not signed off yet. Both levels give SIGNOFF PASS, but the own flat timing check misses hold by 21 ps on seven paths into one lane, and the run was not one uninterrupted `make signoff` (open items). A `make signoff` run, started in a fresh clone with an empty build folder, built both levels from synthesis (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`); its figures below come from the layouts of the flow at commit "Give a split clock net's new leaves names that its earlier leaves do not have". The sign-off command is `signoff` 1.6d.
+Both levels give SIGNOFF PASS and every own check passes, from a `make signoff` run that was not one uninterrupted run (below, and open items). A `make signoff` run, started in a fresh clone with an empty build folder, built both levels from synthesis (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`); its figures below come from the layouts of the flow at commit "Give the lanes' inputs 0.10 ns more hold room in the top's scripted change after routing, for the flat hold miss at lane 3's inputs". The sign-off command is `signoff` 1.6d.
 
 - **`dbf_lane`: SIGNOFF PASS**, 28 checks passed, `signoff/pending` empty, on the lane repaired three times after routing.
-- **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by their final views; `signoff/pending` held no row of its checks (it now holds the own flat timing miss, under a key without a colon).
-- That run was not one uninterrupted `make signoff`. Two faults found on the way were fixed in the flow while it ran: the lane got a third repair round (four SRAM inputs over their slew limit), and the top's lockup latch needed the leaf rule to count latches, which a scripted change of the routed top (`make top-eco`) applied; the top was therefore built on the lane's second-round views and repaired and signed off on the final ones. The steps after the top's layout were run by hand with `make signoff`'s own commands after its top-level process had been stopped. A single uninterrupted `make signoff` from a clean checkout of this commit has not been run yet (open items).
+- **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by their final views, `signoff/pending` empty.
+- **Own checks: PASS** (four-state reset, flat timing, targets, scan shift), and `make views` wrote every view of both levels.
+- That run was not one uninterrupted `make signoff`. Three faults found on the way were fixed in the flow while it ran: the lane got a third repair round (four SRAM inputs over their slew limit); the top's lockup latch needed the leaf rule to count latches, and flat timing found hold 21 ps short at lane 3's inputs, both fixed by a scripted change of the routed top (`make top-eco`). The top was therefore built on the lane's second-round views and repaired and signed off on the final ones. The steps after the top's layout were run by hand with `make signoff`'s own commands after its top-level process had been stopped. A single uninterrupted `make signoff` from a clean checkout of this commit has not been run yet (open items).
 - DRC ran the kit's main deck at both levels; its extra rules were left out, as `signoff` does at a release over 10,000 cells. The release run (`signoff run --release`) has not been made; release 1.0 is not declared.
 - **RTL freeze** stands since commit "Run the top's whole sign-off and the own checks on the routed layouts; declare RTL freeze"; the RTL has not changed since. The outline is fixed at 3,807.84 × 2,986.20 µm (lanes 3,327.36 × 706.86 µm), as the locked limits hold it.
 
@@ -23,13 +24,13 @@ The design is not signed off yet. Both levels give SIGNOFF PASS, but the own fla
 | Setup, lane | ≥ 0 ns at the slow corner (0.25 ns uncertainty, 5% OCV) | +0.135 ns, sign-off | `runs/2026-12-21-lane-signoff.rst` |
 | Hold, lane | ≥ 0 ns at every corner | +0.049 ns fast, +0.225 ns slow, sign-off | `runs/2026-12-21-lane-signoff.rst` |
 | Setup, top | ≥ 0 ns | +0.136 ns at the slow corner, sign-off (lanes by their views) | `runs/2026-12-21-top-signoff.rst` |
-| Hold, top | ≥ 0 ns | +0.054 ns fast, +0.257 ns slow, sign-off | `runs/2026-12-21-top-signoff.rst` |
-| Clock skew across levels | ≤ 300 ps between the mean arrivals of top and lane registers | 103 ps slow, 44 ps fast (lanes late), own | `runs/2026-12-21-top-signoff.rst` |
-| Flat timing, every lane port | budgets of `doc/spec.rst` | **missed:** hold at `u_lane3`'s `in_data` −0.021 ns at the fast corner (7 endpoints below zero, −0.066 ns in all); every other port of all four lanes meets setup and hold, slow and fast, func and shift, own | `runs/2026-12-21-top-signoff.rst`, `doc/generated/flat_timing.rst` |
-| Flat timing, whole design | ≥ 0 ns | setup +0.135 ns slow; hold +0.225 ns slow, **−0.021 ns fast** (the same paths), own | `runs/2026-12-21-top-signoff.rst` |
+| Hold, top | ≥ 0 ns | +0.051 ns fast, +0.248 ns slow, sign-off | `runs/2026-12-21-top-signoff.rst` |
+| Clock skew across levels | ≤ 300 ps between the mean arrivals of top and lane registers | 92 ps slow, 35 ps fast (lanes late), own | `runs/2026-12-21-top-signoff.rst` |
+| Flat timing, every lane port | budgets of `doc/spec.rst` | every port of all four lanes meets setup and hold, slow and fast, func and shift, own | `runs/2026-12-21-top-signoff.rst`, `doc/generated/flat_timing.rst` |
+| Flat timing, whole design | ≥ 0 ns | setup +0.135 ns slow; hold +0.225 ns slow, +0.051 ns fast, own | `runs/2026-12-21-top-signoff.rst` |
 | SRAM read paths and SRAM input hold (review R6) | ≥ 0 ns | read +0.644 ns slow, input hold +0.072 ns fast, flat, own | `runs/2026-12-21-top-signoff.rst` |
-| Clock offset `clk_csr` to `clk` | ≤ 50 ps between the mean arrivals of their port registers | −17 ps slow, −26 ps typical, −10 ps fast, sign-off's figures, own check | `runs/2026-12-21-top-signoff.rst` |
-| Clock slew | ≤ 150 ps at the typical corner | lane 97.6 ps, top 76.3 ps, sign-off | both sign-off records |
+| Clock offset `clk_csr` to `clk` | ≤ 50 ps between the mean arrivals of their port registers | −18 ps slow, −27 ps typical, −11 ps fast, sign-off's figures, own check | `runs/2026-12-21-top-signoff.rst` |
+| Clock slew | ≤ 150 ps at the typical corner | lane 97.6 ps, top 78.1 ps, sign-off | both sign-off records |
 | Range bin interval | ≤ 512 cycles | 512 | bench `workload` |
 | Cube port to SRAM write | ≤ 5 cycles | 5 (RTL assertions, and own check on the netlists) | bench, `make check-targets` |
 | Lane output register to `pc_tdata` | ≤ 5 cycles | 2 with the sink ready (RTL assertion, and own check) | bench, `make check-targets` |
@@ -38,8 +39,8 @@ The design is not signed off yet. Both levels give SIGNOFF PASS, but the own fla
 | Die | rectangle, aspect 1.0 to 1.3, fixed at RTL freeze | 3,807.84 × 2,986.20 µm, 1.275; sign-off's die area goal passes at both levels | `runs/2026-12-21-top-signoff.rst` |
 | Pin sides | cube south, pc north, the rest west | as required | `make check-targets` |
 | DRC and LVS | no marker, clean | 0 markers (main deck) and LVS clean at both levels | both sign-off records |
-| Static IR drop | ≤ 3% (lane 2.0%, top 1.0%) | lane 0.054%, top 0.044%, sum 0.098% | sign-off records, `make check-targets` |
-| Power | (reported) | 219.55 mW in all, each lane 48.48 mW, typical corner, workload run | sign-off records |
+| Static IR drop | ≤ 3% (lane 2.0%, top 1.0%) | lane 0.054%, top 0.045%, sum 0.099% | sign-off records, `make check-targets` |
+| Power | (reported) | 219.61 mW in all, each lane 48.48 mW, typical corner, workload run | sign-off records |
 | Scan | 8 chains a level, every flip-flop on a chain | lane 8 × 599 to 600 (4,793 of 4,793), top 8 chains of 2,792 to 2,796 through all four lanes (22,342 of 22,342), shifted in simulation | `make check-scan` |
 | Lane size | 20,000 cells planned | 35,489 logic cells | `runs/2026-12-21-lane-signoff.rst` |
 | Top size | 12,000 cells planned | 6,584 logic cells | `runs/2026-12-21-top-signoff.rst` |
@@ -78,12 +79,11 @@ No test catches these mutants of the last runs. None can be seen at the ports in
 
 ## Open items
 
-- **Flat hold into lane 3 (own flat timing check, in `signoff/pending` as `flat_timing`).** Seven paths from the top's `g_spine[3].u_west.in_data` registers into `u_lane3`'s `beat_data` registers miss hold by up to 21 ps at the fast corner (`g_spine[3].u_west.in_data[10]` clocked at 2.267 ns, `u_lane3/beat_data[10]` at 2.778 ns). Both levels meet hold alone, the top by its view of the lane (+0.054 ns); flat, the lanes' branch shares no clock path with the top's registers, so the derates get no reconvergence credit (review finding C5). The fix, a scripted hold change of the routed top judged by flat timing, or the lanes' branch hung from the registers' delay chain, has not been made.
 - **One uninterrupted `make signoff` from a clean checkout** of this commit has not been run. The figures above come from a run that was changed while it ran (Status).
-- **Release 1.0** is not declared and `signoff run --release` has not been run; it needs the two items above first.
+- **Release 1.0** is not declared and `signoff run --release` has not been run; it waits for the uninterrupted run.
 - **SRAM input slew in the lane:** 0.588 ns against 0.595 ns at the slow corner (`g_cube[1]` `A_DIN[24]`). Each repair round buffers the inputs that it reads above its threshold, and its placement changes push others up in the strip between the cube SRAM rows (`runs/2026-12-21-lane-signoff.rst`).
 - **Output load budget for hold:** the lane's outputs are loaded with 0.5 pF for minimum delays too, so the lane's output hold budget is judged at a later switching time than a short top wire gives (review finding C8); flat timing judges the real wires.
-- **Hold buffers at the top:** the lanes' branch and the top's registers share no clock path (review finding C5), which the hold repair pays for.
+- **No shared clock path across levels:** the lanes' branch and the top's registers share no clock path (review finding C5), so the derates get no reconvergence credit on the crossings; the hold repair pays for it, and the top's scripted change keeps 0.10 ns more hold room at every lane input for it.
 - The spines are 220 and 260 µm wide against the plan's 150 and 100, and the die aspect is 1.275 against a limit of 1.3. Review findings W2 to W5 (spine widths, the merger's multiplexer at the north end, a shared ingest bus) stay open: the outline is fixed at RTL freeze, and the top meets timing without them.
 - The lane is 1.8 times the planned 20,000 cells; no function was cut or added to move it.
 
