@@ -96,7 +96,8 @@ def is_scan_flop(inst):
 
 
 # The scan data pin or scan_out port that a net reaches, through buffers and delay cells
-def next_link(net, depth=8):
+# The repair strings up to a dozen buffers on a long scan wire, so the search goes 32 cells deep.
+def next_link(net, depth=32):
     frontier = [net]
     for _ in range(depth):
         following = []

@@ -58,7 +58,7 @@ def is_lockup(inst):
 
 
 # The next link of top chain k: a scan flip-flop, a lockup latch, a lane or a scan_out port
-def next_top_link(net, k, depth=8):
+def next_top_link(net, k, depth=32):
     frontier = [net]
     for _ in range(depth):
         following = []
