@@ -236,7 +236,7 @@ The top's clocking changed after the first routed top missed its clock offsets: 
    * - C5
      - The lanes' chain, the registers' tree and ``clk_csr``'s chain share no clock path, so the 5% derates leave no reconvergence credit on the crossings (about 0.56 ns of hold at the slow corner).
      - medium
-     - Open: hang the lanes' branch from the registers' delay chain, so that about 2.4 ns is shared. Hold is repaired meanwhile (1,525 hold buffers at the development top's tree step, 81 before).
+     - Open: hang the lanes' branch from the registers' delay chain, so that about 2.4 ns is shared. Hold is repaired meanwhile (1,525 hold buffers at the development top's tree step, 81 before), and flat timing found hold 21 ps short at lane 3's inputs, which the top's scripted change after routing now covers with 0.10 ns more hold room at every lane input.
      - flat timing, sign-off's slack check
    * - C6
      - Rounding to 0.11 ns stages stops within 55 ps, and a smaller first buffer can only add delay.
@@ -246,8 +246,8 @@ The top's clocking changed after the first routed top missed its clock offsets: 
    * - C7
      - Both chains are balanced at the slow corner, and a chain of buffers scales differently across corners than a tree with long wires. On placement parasitics the development top read +0.285 ns at the slow corner and −0.184 ns at the fast one for ``clk_csr``.
      - medium
-     - The trim picks the first buffer's size by the larger of the two corners' offsets. Whether 50 ps is reachable at every corner with a chain of buffers alone is judged on sign-off's figures.
-     - ``make check-targets`` (clock offsets, three corners)
+     - The trim picks the first buffer's size by the larger of the two corners' offsets. On the rebuilt top sign-off read −18, −27 and −11 ps at the slow, typical and fast corners.
+     - ``make check-targets`` (clock offsets, three corners), ``runs/2026-12-21-top-signoff.rst``
    * - C8
      - ``set_load 0.500`` applies to minimum delays too, so the lane's output hold budget is judged at a later switching time than a short top wire gives.
      - low

@@ -6,9 +6,9 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-Both levels give SIGNOFF PASS and every own check passes, from a `make signoff` run that was not one uninterrupted run (below, and open items). A `make signoff` run, started in a fresh clone with an empty build folder, built both levels from synthesis (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`); its figures below come from the layouts of the flow at commit "Give the lanes' inputs 0.10 ns more hold room in the top's scripted change after routing, for the flat hold miss at lane 3's inputs". The sign-off command is `signoff` 1.6d.
+Both levels give SIGNOFF PASS and every own check passes. A `make signoff` run, started in a fresh clone with an empty build folder, built both levels from synthesis (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`); its figures below come from the layouts of the flow at commit "Give the lanes' inputs 0.10 ns more hold room in the top's scripted change after routing, for the flat hold miss at lane 3's inputs". The sign-off command is `signoff` 1.6d.
 
-- **`dbf_lane`: SIGNOFF PASS**, 28 checks passed, `signoff/pending` empty, on the lane repaired three times after routing.
+- **`dbf_lane`: SIGNOFF PASS**, 28 checks passed, `signoff/pending` empty, on the lane repaired three times after routing. The clone had no locked limits beside it, so that run's lock check was not applicable; `signoff run signoff/dbf_lane.toml --only lock` in the same clone with them beside it passed.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by their final views, `signoff/pending` empty.
 - **Own checks: PASS** (four-state reset, flat timing, targets, scan shift), and `make views` wrote every view of both levels.
 - That run was not one uninterrupted `make signoff`. Three faults found on the way were fixed in the flow while it ran: the lane got a third repair round (four SRAM inputs over their slew limit); the top's lockup latch needed the leaf rule to count latches, and flat timing found hold 21 ps short at lane 3's inputs, both fixed by a scripted change of the routed top (`make top-eco`). The top was therefore built on the lane's second-round views and repaired and signed off on the final ones. The steps after the top's layout were run by hand with `make signoff`'s own commands after its top-level process had been stopped. A single uninterrupted `make signoff` from a clean checkout of this commit has not been run yet (open items).
