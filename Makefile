@@ -34,8 +34,17 @@ check-lane-function:
 -include views.mk
 
 # Flow through placement, floorplan checks and early sign-off of both levels
-# The top runs on the placed lane's views here, not on the routed lane's.
-ci-flow: lane-check lane-check-cases lane-early lane-views
+# The top runs on the placed lane's views here, not on the routed lane's:
+# its placement is timing-driven, and views from the lane's floorplan, which
+# have no placement under their arcs, stopped its buffering (RSZ-2008). The
+# lane's own checks run beside the top's flow.
+.PHONY: ci-lane ci-top
+ci-flow: lane-views
+	$(MAKE) --no-print-directory --output-sync=target -j 2 ci-lane ci-top
+
+ci-lane: lane-check lane-check-cases lane-early
+
+ci-top:
 	$(MAKE) --no-print-directory top-check top-check-cases top-early \
 	  TOP_LANE_VIEWS=build/dbf_lane/results/ihp-sg13g2/dbf_lane/base
 
