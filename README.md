@@ -51,7 +51,7 @@ Both levels give SIGNOFF PASS and every own check passes. A `make signoff` run, 
 
 You need the installed tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `/opt/orfs/flow` with OpenROAD and Yosys, the IHP SG13G2 kit at `/opt/pdk`, Verilator 5, Icarus Verilog and Python 3.11. Make `build/` a link to a folder with room (about 20 GB) before the long runs. Every flow stage is redone when the content of its inputs changes, not their dates.
 
-The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. It passed in a fresh clone of commit "Follow scan chains through up to 32 buffers in the floorplan checks" with an empty HOME in 27.5 minutes, the function checks running beside the flow.
+The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. The function checks run beside the flow, and the lane's own floorplan, scan and early checks run beside the top's flow, which needs only the placed lane's views. The two global placements, which cannot overlap, are most of its time: 11 minutes for the lane and 8 for the top at 4 threads, measured in a fresh clone of this change on a machine that ran the sign-off flow at the same time. CI passed in a fresh clone of commit "Follow scan chains through up to 32 buffers in the floorplan checks" with an empty HOME in 27.5 minutes, before the lane's checks ran beside the top; `.ci/run` passed again in a fresh clone of the change with an empty HOME, at the lowest priority beside the sign-off flow, which leaves its time without meaning (39 minutes). Views of the lane written from its floorplan would let the top start at once, but the top's timing-driven placement stopped on them (RSZ-2008), so CI keeps the placed lane's views.
 
 | Command | What it does |
 |---|---|
