@@ -114,3 +114,12 @@ Each row is one run of the flow; its record, where one was written, is beside th
      - 0
      - 0 (main deck), LVS clean
      - 389,813 of the top's own cells; 88.4% of the core with the lanes
+   * - ``2026-12-21-clean-signoff``
+     - ``dbf_lane``
+     - one uninterrupted ``make signoff`` from a fresh clone of 50bf00d: GDS, three repair rounds, whole sign-off SIGNOFF PASS, and ``--release`` SIGNOFF PASS
+     - +0.135 (sign-off)
+     - 0
+     - +0.049 fast, +0.225 slow (sign-off)
+     - 0
+     - 0 (main deck), LVS clean
+     - 776,607 (63.5%)
