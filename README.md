@@ -12,7 +12,8 @@ Both levels give SIGNOFF PASS and every own check passes. A `make signoff` run, 
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by their final views, `signoff/pending` empty.
 - **Own checks: PASS** (four-state reset, flat timing, targets, scan shift), and `make views` wrote every view of both levels.
 - That run was not one uninterrupted `make signoff`. Three faults found on the way were fixed in the flow while it ran: the lane got a third repair round (four SRAM inputs over their slew limit); the top's lockup latch needed the leaf rule to count latches, and flat timing found hold 21 ps short at lane 3's inputs, both fixed by a scripted change of the routed top (`make top-eco`). The top was therefore built on the lane's second-round views and repaired and signed off on the final ones. The steps after the top's layout were run by hand with `make signoff`'s own commands after its top-level process had been stopped. A single uninterrupted `make signoff` from a clean checkout of this commit has not been run yet (open items).
-- DRC ran the kit's main deck at both levels; its extra rules were left out, as `signoff` does at a release over 10,000 cells. The release run (`signoff run --release`) has not been made; release 1.0 is not declared.
+- **A second, uninterrupted `make signoff`** from a fresh clone of commit 50bf00d with an empty build folder is recorded in `runs/2026-12-21-clean-signoff.rst`. Its lane repeated every count and figure of the first run at 8 threads and gave SIGNOFF PASS (29 checks passed, the lock check among them), and `signoff run signoff/dbf_lane.toml --release` on the same databases gave SIGNOFF PASS. Its top had not finished when this was written.
+- DRC ran the kit's main deck at both levels; its extra rules were left out, as `signoff` does at a release over 10,000 cells. The release run (`signoff run --release`) has been made on the lane only; release 1.0 is not declared.
 - **RTL freeze** stands since commit "Run the top's whole sign-off and the own checks on the routed layouts; declare RTL freeze"; the RTL has not changed since. The outline is fixed at 3,807.84 × 2,986.20 µm (lanes 3,327.36 × 706.86 µm), as the locked limits hold it.
 
 ## Targets and results
@@ -79,8 +80,8 @@ No test catches these mutants of the last runs. None can be seen at the ports in
 
 ## Open items
 
-- **One uninterrupted `make signoff` from a clean checkout** of this commit has not been run. The figures above come from a run that was changed while it ran (Status).
-- **Release 1.0** is not declared and `signoff run --release` has not been run; it waits for the uninterrupted run.
+- **One uninterrupted `make signoff` from a clean checkout:** its lane part passed, with the lane's release run (Status); its top part had not finished when this was written. The figures above come from the first run, which was changed while it ran.
+- **Release 1.0** is not declared: `signoff run --release` passed on the lane and has not been run on the top.
 - **SRAM input slew in the lane:** 0.588 ns against 0.595 ns at the slow corner (`g_cube[1]` `A_DIN[24]`). Each repair round buffers the inputs that it reads above its threshold, and its placement changes push others up in the strip between the cube SRAM rows (`runs/2026-12-21-lane-signoff.rst`).
 - **Output load budget for hold:** the lane's outputs are loaded with 0.5 pF for minimum delays too, so the lane's output hold budget is judged at a later switching time than a short top wire gives (review finding C8); flat timing judges the real wires.
 - **No shared clock path across levels:** the lanes' branch and the top's registers share no clock path (review finding C5), so the derates get no reconvergence credit on the crossings; the hold repair pays for it, and the top's scripted change keeps 0.10 ns more hold room at every lane input for it.
