@@ -88,3 +88,87 @@ Release run of the lane
    SIGNOFF PASS dbf_lane: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
 Its ``record`` check compared the figures with ``runs/signoff.csv`` and passed. Its figures equal those above.
+
+Top
+---
+
+The top's flow started at 14:44 on the lane's views of this run, beside the lane's sign-off, at 8 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Ended
+     - What the log says
+   * - synthesis, floorplan, placement
+     - 14:45, 14:45, 15:02
+     -
+   * - clock tree
+     - 15:06
+     - lanes on their branch behind a chain of 22 stages (−0.019 ns from the top's ``clk`` registers on placement parasitics), ``clk_csr`` behind 57 (−0.073 ns slow); the fanout rule split 3 nets and the leaf rule 29, latches counted; 1,770 hold buffers (the first run's tree, built on the lane's second-round views and before latches were counted, took 329)
+   * - global route, detailed route, GDS
+     - 15:19, 16:09, 16:11
+     - no overflow (Metal2 33.0%, Metal3 23.9%, Metal4 29.5%), 2,336,234 µm; 0 router violations
+   * - repair round 1 on sign-off's SPEF
+     - 16:34
+     - setup −0.41 ns read at ``g_spine[3].u_east.out_slot``, hold −0.19 ns; chains trimmed by 7 stages (lanes, +0.731 to +0.013 ns) and 8 (``clk_csr``, +0.836 to +0.030 ns); 29 cells resized, 7 buffers, 16 more resized for setup (+0.069 ns on the flow's wire-load estimate of the changed nets); 153 nets routed again
+   * - repair round 2
+     - 16:53
+     - setup −1.19 ns read, behind three round-1 buffers (``sg13g2_buf_1``) driving up to 1.63 ns of slew; hold +0.06 ns; ``clk_csr`` chain one stage shorter (−0.008 ns slow, −0.018 ns fast from ``clk``); the three drivers sized up, 11 cells resized (+0.047 ns); 29 nets routed again
+   * - scripted change (``top-eco``)
+     - 17:05
+     - setup +0.06 ns and hold +0.06 ns read (flow constraints, lane inputs with 0.10 ns more hold uncertainty); no clock net over the leaf rule's limit, nothing to change
+
+Round 1 sized its new buffers on wire-load models (EST-0027), as in the first run, and round 2 sized them again on sign-off's extraction; the scripted change found nothing left.
+
+``signoff run signoff/dbf.toml -j 12 --record`` on ``results/.../dbf/eco`` with the lanes' views of this run, from 17:05 to 17:35:
+
+.. code-block:: text
+
+   figures: bench_range_bin_cycles=512 synth_cells=6934 die_area_um2=1.1371e+07 core_area_um2=1.108e+07
+            cell_area_um2=3.9278e+05 wire_length_um=1.9848e+06 power_mw=219.66 period_ns=8.68
+            setup_slack_ns=0.13443 hold_slack_ns=0.054952 timed_endpoints=15200 exceptions=8
+            excepted_endpoints=790 max_delays_ns=48.68
+   SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+``record`` wrote the top's figures to ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (``2026-12-21-top-signoff``)
+     - This run
+   * - setup, slow corner
+     - +0.136 ns
+     - +0.134 ns
+   * - hold, fast / slow corner
+     - +0.051 / +0.248 ns
+     - +0.055 / +0.389 ns
+   * - clock slew, typical corner (limit 150 ps)
+     - 78.1 ps
+     - 78.1 ps, ``g_spine[2].u_west.table_read_data[4]``
+   * - ``clk_csr`` against ``clk``, mean arrival, slow / typical / fast
+     - −18 / −27 / −11 ps
+     - +9 / −17 / −10 ps
+   * - port-register skew of ``clk``, slow (limit 0.5 ns)
+     - (not recorded)
+     - 0.453 ns, ``u_distributor.beat_valid``
+   * - worst data slew, slow corner (limit 2.507 ns)
+     - (not recorded)
+     - 0.982 ns
+   * - cell area of the top's own cells, utilization with the lanes
+     - 389,813 µm², 88.4%
+     - 392,785 µm², 88.5%
+   * - power, typical corner, workload
+     - 219.61 mW
+     - 219.66 mW
+   * - static IR drop (limit 1.0%)
+     - 0.045%
+     - 0.043%
+   * - DRC (main deck), LVS, router
+     - 0, clean, 0
+     - 0, clean, 0
+   * - gatesim, coverage, mutants
+     - 24 of 24, 99.9% / 99.6%, 29 of 30 and 18 of 20
+     - 24 of 24, 99.9% / 99.6%, 29 of 30 and 18 of 20

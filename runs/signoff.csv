@@ -1,18 +1,18 @@
 name,figure,value
 dbf,bench_range_bin_cycles,512
-dbf,cell_area_um2,389813
+dbf,cell_area_um2,392785
 dbf,core_area_um2,1.10797e+07
 dbf,die_area_um2,1.1371e+07
-dbf,excepted_endpoints,786
+dbf,excepted_endpoints,790
 dbf,exceptions,8
-dbf,hold_slack_ns,0.051152
+dbf,hold_slack_ns,0.054952
 dbf,max_delays_ns,48.68
 dbf,period_ns,8.68
-dbf,power_mw,219.611
-dbf,setup_slack_ns,0.135938
+dbf,power_mw,219.656
+dbf,setup_slack_ns,0.13443
 dbf,synth_cells,6934
-dbf,timed_endpoints,15198
-dbf,wire_length_um,2.01192e+06
+dbf,timed_endpoints,15200
+dbf,wire_length_um,1.98481e+06
 dbf_lane,bench_range_bin_cycles,512
 dbf_lane,cell_area_um2,776607
 dbf_lane,core_area_um2,2.32011e+06

@@ -6,47 +6,47 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-Both levels give SIGNOFF PASS and every own check passes. A `make signoff` run, started in a fresh clone with an empty build folder, built both levels from synthesis (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`); its figures below come from the layouts of the flow at commit "Give the lanes' inputs 0.10 ns more hold room in the top's scripted change after routing, for the flat hold miss at lane 3's inputs". The sign-off command is `signoff` 1.6d.
+Both levels give SIGNOFF PASS from one uninterrupted `make signoff`, run untouched in a fresh clone of commit 50bf00d ("README: the CI run of this session") with an empty build folder and the locked limits beside it (`runs/2026-12-21-clean-signoff.rst`). It built both levels from synthesis to GDS, the top on the lane's views of the same run, with threads pinned (flow 8, lane sign-off 6, top sign-off 12), from 10:41; the top's sign-off ended at 17:35. The flow, constraints, RTL and benches of this commit are those of 50bf00d; the commits since changed CI and documents only. The sign-off command is `signoff` 1.6d.
 
-- **`dbf_lane`: SIGNOFF PASS**, 28 checks passed, `signoff/pending` empty, on the lane repaired three times after routing. The clone had no locked limits beside it, so that run's lock check was not applicable; `signoff run signoff/dbf_lane.toml --only lock` in the same clone with them beside it passed.
-- **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by their final views, `signoff/pending` empty.
-- **Own checks: PASS** (four-state reset, flat timing, targets, scan shift), and `make views` wrote every view of both levels.
-- That run was not one uninterrupted `make signoff`. Three faults found on the way were fixed in the flow while it ran: the lane got a third repair round (four SRAM inputs over their slew limit); the top's lockup latch needed the leaf rule to count latches, and flat timing found hold 21 ps short at lane 3's inputs, both fixed by a scripted change of the routed top (`make top-eco`). The top was therefore built on the lane's second-round views and repaired and signed off on the final ones. The steps after the top's layout were run by hand with `make signoff`'s own commands after its top-level process had been stopped. A single uninterrupted `make signoff` from a clean checkout of this commit has not been run yet (open items).
-- **A second, uninterrupted `make signoff`** from a fresh clone of commit 50bf00d with an empty build folder is recorded in `runs/2026-12-21-clean-signoff.rst`. Its lane repeated every count and figure of the first run at 8 threads and gave SIGNOFF PASS (29 checks passed, the lock check among them), and `signoff run signoff/dbf_lane.toml --release` on the same databases gave SIGNOFF PASS. Its top had not finished when this was written.
-- DRC ran the kit's main deck at both levels; its extra rules were left out, as `signoff` does at a release over 10,000 cells. The release run (`signoff run --release`) has been made on the lane only; release 1.0 is not declared.
+- **`dbf_lane`: SIGNOFF PASS**, 29 checks passed (the lock check among them), `signoff/pending` empty. Every flow count and every figure equals those of the first `make signoff` run (`runs/2026-12-21-lane-signoff.rst`): the flow repeats exactly at 8 threads.
+- **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views, `signoff/pending` empty.
+- **Release runs:** `signoff run signoff/dbf_lane.toml --release` on the same databases: SIGNOFF PASS, 30 passed. `signoff run signoff/dbf.toml --release` was still running when this was written.
+- **Own checks:** four-state reset, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.102 ns, hold +0.055 ns fast) and targets PASS; scan shift PASS on the lane (8 chains of 599 to 600), the top's still running when this was written, as was `make views`.
+- The first `make signoff` run (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`) was changed while it ran; its records stay as the history of the fixes.
+- DRC ran the kit's main deck at both levels; its extra rules were left out, as `signoff` does at a release over 10,000 cells.
 - **RTL freeze** stands since commit "Run the top's whole sign-off and the own checks on the routed layouts; declare RTL freeze"; the RTL has not changed since. The outline is fixed at 3,807.84 × 2,986.20 µm (lanes 3,327.36 × 706.86 µm), as the locked limits hold it.
 
 ## Targets and results
 
-"Sign-off" figures are `signoff`'s own; "own" figures come from the project's scripts (`make own-checks`). The sign-off figures come from the runs of `2026-12-21-lane-signoff` and `2026-12-21-top-signoff`; the own figures from the own checks of the same run.
+"Sign-off" figures are `signoff`'s own; "own" figures come from the project's scripts (`make own-checks`). Every figure comes from the uninterrupted `make signoff` run of commit 50bf00d, `2026-12-21-clean-signoff`: the sign-off figures from its two sign-off runs, the own figures from its own checks.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane | ≥ 0 ns at the slow corner (0.25 ns uncertainty, 5% OCV) | +0.135 ns, sign-off | `runs/2026-12-21-lane-signoff.rst` |
-| Hold, lane | ≥ 0 ns at every corner | +0.049 ns fast, +0.225 ns slow, sign-off | `runs/2026-12-21-lane-signoff.rst` |
-| Setup, top | ≥ 0 ns | +0.136 ns at the slow corner, sign-off (lanes by their views) | `runs/2026-12-21-top-signoff.rst` |
-| Hold, top | ≥ 0 ns | +0.051 ns fast, +0.248 ns slow, sign-off | `runs/2026-12-21-top-signoff.rst` |
-| Clock skew across levels | ≤ 300 ps between the mean arrivals of top and lane registers | 92 ps slow, 35 ps fast (lanes late), own | `runs/2026-12-21-top-signoff.rst` |
-| Flat timing, every lane port | budgets of `doc/spec.rst` | every port of all four lanes meets setup and hold, slow and fast, func and shift, own | `runs/2026-12-21-top-signoff.rst`, `doc/generated/flat_timing.rst` |
-| Flat timing, whole design | ≥ 0 ns | setup +0.135 ns slow; hold +0.225 ns slow, +0.051 ns fast, own | `runs/2026-12-21-top-signoff.rst` |
-| SRAM read paths and SRAM input hold (review R6) | ≥ 0 ns | read +0.644 ns slow, input hold +0.072 ns fast, flat, own | `runs/2026-12-21-top-signoff.rst` |
-| Clock offset `clk_csr` to `clk` | ≤ 50 ps between the mean arrivals of their port registers | −18 ps slow, −27 ps typical, −11 ps fast, sign-off's figures, own check | `runs/2026-12-21-top-signoff.rst` |
-| Clock slew | ≤ 150 ps at the typical corner | lane 97.6 ps, top 78.1 ps, sign-off | both sign-off records |
+| Setup, lane | ≥ 0 ns at the slow corner (0.25 ns uncertainty, 5% OCV) | +0.135 ns, sign-off | `runs/2026-12-21-clean-signoff.rst` |
+| Hold, lane | ≥ 0 ns at every corner | +0.049 ns fast, +0.225 ns slow, sign-off | `runs/2026-12-21-clean-signoff.rst` |
+| Setup, top | ≥ 0 ns | +0.134 ns at the slow corner, sign-off (lanes by their views) | `runs/2026-12-21-clean-signoff.rst` |
+| Hold, top | ≥ 0 ns | +0.055 ns fast, +0.389 ns slow, sign-off | `runs/2026-12-21-clean-signoff.rst` |
+| Clock skew across levels | ≤ 300 ps between the mean arrivals of top and lane registers | 83 ps slow, 34 ps fast (lanes late), own | `runs/2026-12-21-clean-signoff.rst` |
+| Flat timing, every lane port | budgets of `doc/spec.rst` | every port of all four lanes meets setup and hold, slow and fast, func and shift, own | `runs/2026-12-21-clean-signoff.rst`, `doc/generated/flat_timing.rst` |
+| Flat timing, whole design | ≥ 0 ns | setup +0.102 ns slow; hold +0.225 ns slow, +0.055 ns fast, own | `runs/2026-12-21-clean-signoff.rst` |
+| SRAM read paths and SRAM input hold (review R6) | ≥ 0 ns | read +0.644 ns slow, input hold +0.072 ns fast, flat, own | `runs/2026-12-21-clean-signoff.rst` |
+| Clock offset `clk_csr` to `clk` | ≤ 50 ps between the mean arrivals of their port registers | +9 ps slow, −17 ps typical, −10 ps fast, sign-off's figures, own check | `runs/2026-12-21-clean-signoff.rst` |
+| Clock slew | ≤ 150 ps at the typical corner | lane 97.6 ps, top 78.1 ps, sign-off | `runs/2026-12-21-clean-signoff.rst` |
 | Range bin interval | ≤ 512 cycles | 512 | bench `workload` |
 | Cube port to SRAM write | ≤ 5 cycles | 5 (RTL assertions, and own check on the netlists) | bench, `make check-targets` |
 | Lane output register to `pc_tdata` | ≤ 5 cycles | 2 with the sink ready (RTL assertion, and own check) | bench, `make check-targets` |
-| Lane utilization at start | 56% | 56.0% at floorplan, 63.5% routed | `runs/2026-12-21-lane-signoff.rst` |
+| Lane utilization at start | 56% | 56.0% at floorplan, 63.5% routed | `runs/2026-12-21-clean-signoff.rst` |
 | Channels between lanes | ≤ 40 µm | 37.80 µm | `make check-targets` |
-| Die | rectangle, aspect 1.0 to 1.3, fixed at RTL freeze | 3,807.84 × 2,986.20 µm, 1.275; sign-off's die area goal passes at both levels | `runs/2026-12-21-top-signoff.rst` |
+| Die | rectangle, aspect 1.0 to 1.3, fixed at RTL freeze | 3,807.84 × 2,986.20 µm, 1.275; sign-off's die area goal passes at both levels | `runs/2026-12-21-clean-signoff.rst` |
 | Pin sides | cube south, pc north, the rest west | as required | `make check-targets` |
-| DRC and LVS | no marker, clean | 0 markers (main deck) and LVS clean at both levels | both sign-off records |
-| Static IR drop | ≤ 3% (lane 2.0%, top 1.0%) | lane 0.054%, top 0.045%, sum 0.099% | sign-off records, `make check-targets` |
-| Power | (reported) | 219.61 mW in all, each lane 48.48 mW, typical corner, workload run | sign-off records |
+| DRC and LVS | no marker, clean | 0 markers (main deck) and LVS clean at both levels | `runs/2026-12-21-clean-signoff.rst` |
+| Static IR drop | ≤ 3% (lane 2.0%, top 1.0%) | lane 0.054%, top 0.043%, sum 0.097% | `runs/2026-12-21-clean-signoff.rst`, `make check-targets` |
+| Power | (reported) | 219.66 mW in all, each lane 48.48 mW, typical corner, workload run | `runs/2026-12-21-clean-signoff.rst` |
 | Scan | 8 chains a level, every flip-flop on a chain | lane 8 × 599 to 600 (4,793 of 4,793), top 8 chains of 2,792 to 2,796 through all four lanes (22,342 of 22,342), shifted in simulation | `make check-scan` |
-| Lane size | 20,000 cells planned | 35,489 logic cells | `runs/2026-12-21-lane-signoff.rst` |
-| Top size | 12,000 cells planned | 6,584 logic cells | `runs/2026-12-21-top-signoff.rst` |
-| Bench coverage | 90% lines and branches | lane 99.6% and 99.3%, top 99.9% and 99.6% | sign-off records |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | sign-off records |
+| Lane size | 20,000 cells planned | 35,489 logic cells | `runs/2026-12-21-clean-signoff.rst` |
+| Top size | 12,000 cells planned | 6,584 logic cells | `runs/2026-12-21-clean-signoff.rst` |
+| Bench coverage | 90% lines and branches | lane 99.6% and 99.3%, top 99.9% and 99.6% | `runs/2026-12-21-clean-signoff.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 19 of 20, top 29 of 30 and 18 of 20 | `runs/2026-12-21-clean-signoff.rst` |
 
 ## Using it
 
@@ -80,9 +80,8 @@ No test catches these mutants of the last runs. None can be seen at the ports in
 
 ## Open items
 
-- **One uninterrupted `make signoff` from a clean checkout:** its lane part passed, with the lane's release run (Status); its top part had not finished when this was written. The figures above come from the first run, which was changed while it ran.
-- **Release 1.0** is not declared: `signoff run --release` passed on the lane and has not been run on the top.
-- **SRAM input slew in the lane:** 0.588 ns against 0.595 ns at the slow corner (`g_cube[1]` `A_DIN[24]`). Each repair round buffers the inputs that it reads above its threshold, and its placement changes push others up in the strip between the cube SRAM rows (`runs/2026-12-21-lane-signoff.rst`).
+- **Release 1.0** is not declared: the top's release run had not finished when this was written.
+- **SRAM input slew in the lane:** 0.588 ns against 0.595 ns at the slow corner (`g_cube[1]` `A_DIN[24]`). Each repair round buffers the inputs that it reads above its threshold, and its placement changes push others up in the strip between the cube SRAM rows (`runs/2026-12-21-lane-signoff.rst`; the same figure in `runs/2026-12-21-clean-signoff.rst`).
 - **Output load budget for hold:** the lane's outputs are loaded with 0.5 pF for minimum delays too, so the lane's output hold budget is judged at a later switching time than a short top wire gives (review finding C8); flat timing judges the real wires.
 - **No shared clock path across levels:** the lanes' branch and the top's registers share no clock path (review finding C5), so the derates get no reconvergence credit on the crossings; the hold repair pays for it, and the top's scripted change keeps 0.10 ns more hold room at every lane input for it.
 - The spines are 220 and 260 µm wide against the plan's 150 and 100, and the die aspect is 1.275 against a limit of 1.3. Review findings W2 to W5 (spine widths, the merger's multiplexer at the north end, a shared ingest bus) stay open: the outline is fixed at RTL freeze, and the top meets timing without them.
