@@ -11,7 +11,7 @@ Both levels give SIGNOFF PASS from one uninterrupted `make signoff`, run untouch
 - **`dbf_lane`: SIGNOFF PASS**, 29 checks passed (the lock check among them), `signoff/pending` empty. Every flow count and every figure equals those of the first `make signoff` run (`runs/2026-12-21-lane-signoff.rst`): the flow repeats exactly at 8 threads.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views, `signoff/pending` empty.
 - **Release runs:** `signoff run signoff/dbf_lane.toml --release` on the same databases: SIGNOFF PASS, 30 passed. `signoff run signoff/dbf.toml --release` was still running when this was written.
-- **Own checks:** four-state reset, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.102 ns, hold +0.055 ns fast) and targets PASS; scan shift PASS on the lane (8 chains of 599 to 600), the top's still running when this was written, as was `make views`.
+- **Own checks: PASS**: four-state reset, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.102 ns, hold +0.055 ns fast), targets, and scan shift (lane 8 chains of 599 to 600, top 8 chains of 2,792 to 2,796 through all four lanes). `make views` was still running when this was written.
 - The first `make signoff` run (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`) was changed while it ran; its records stay as the history of the fixes.
 - DRC ran the kit's main deck at both levels; its extra rules were left out, as `signoff` does at a release over 10,000 cells.
 - **RTL freeze** stands since commit "Run the top's whole sign-off and the own checks on the routed layouts; declare RTL freeze"; the RTL has not changed since. The outline is fixed at 3,807.84 × 2,986.20 µm (lanes 3,327.36 × 706.86 µm), as the locked limits hold it.
