@@ -3,7 +3,7 @@ Scheldt-DBF integration
 
 ``dbf`` is the Doppler-division MIMO beamformer of the radar SoC, hardened in IHP SG13G2 for 115.2 MHz. It is a hard block of 3,807.84 × 2,986.20 µm that holds its own supply ring and grid, four instances of the hardened lane ``dbf_lane`` and their 20 SRAMs. You place it as one macro, connect its ports, clocks, resets, scan and supply, and time it with the views below. What the ports do is specified in ``doc/interface.rst``, and the arithmetic, clocking and floorplan in ``doc/spec.rst``.
 
-Both levels give SIGNOFF PASS (``runs/2026-12-21-lane-signoff.rst``, ``runs/2026-12-21-top-signoff.rst``). The project's own checks pass as well, flat timing among them. The run that made these figures was changed while it ran, and a single uninterrupted ``make signoff`` from a clean checkout has not been run yet (``README.md``).
+Both levels give SIGNOFF PASS from one uninterrupted ``make signoff`` in a fresh clone of commit 50bf00d with an empty build folder (``runs/2026-12-21-clean-signoff.rst``). The project's own checks pass as well, flat timing among them. The figures below come from that run.
 
 Views
 -----
@@ -66,30 +66,30 @@ Each port budget counts from the mean arrival of its clock at the block's own re
      - Fast
      - Record
    * - ``clk``, the top's port registers
-     - 5.734 ns
-     - 3.671 ns
-     - 2.558 ns
-     - ``runs/2026-12-21-top-signoff.rst``
+     - 5.674 ns
+     - 3.636 ns
+     - 2.535 ns
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - ``clk_csr``, the top's port registers
-     - 5.715 ns
-     - 3.644 ns
-     - 2.546 ns
-     - ``runs/2026-12-21-top-signoff.rst``
+     - 5.682 ns
+     - 3.619 ns
+     - 2.525 ns
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - ``clk``, the lanes' registers inside ``dbf``
-     - 5.782 to 5.825 ns
+     - 5.676 to 5.756 ns
      - not measured
-     - 2.563 to 2.593 ns
-     - ``runs/2026-12-21-top-signoff.rst``
+     - 2.519 to 2.569 ns
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - ``clk``, a lane alone from its own clock pin
      - 3.208 ns
      - 2.054 ns
-     - 1.418 ns
-     - ``runs/2026-12-21-lane-signoff.rst``
+     - 1.417 ns
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - port-register skew, the top's ``clk`` ports
-     - 0.275 ns (limit 0.5)
-     - not measured
-     - not measured
-     - ``runs/2026-12-21-top-signoff.rst``
+     - 0.453 ns (limit 0.5)
+     - 0.296 ns
+     - 0.220 ns
+     - ``runs/2026-12-21-clean-signoff.rst``
 
 Resets
 ------
@@ -184,13 +184,13 @@ The block is fully scanned. In functional operation ``scan_mode`` and ``scan_en`
      - ``doc/spec.rst``, ``signoff/dbf.toml``
    * - chain length
      - 2,792 to 2,796 flip-flops
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - of which in each lane
      - 599 to 600 a chain
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - scan flip-flops in all
      - 22,342, each on one chain
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-clean-signoff.rst``
 
 The shift through every chain of the final netlists was simulated (``make check-scan``). No test patterns come with the block, and its fault coverage is not measured.
 
@@ -211,19 +211,19 @@ The 3% static IR-drop limit a rail is shared out by the specification as 2.0% in
    * - static IR drop, lane, fed at its TopMetal1 pins
      - 0.054%
      - 2.0%
-     - ``runs/2026-12-21-lane-signoff.rst``
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - static IR drop, top, fed at its TopMetal2 straps
-     - 0.045%
+     - 0.043%
      - 1.0%
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - sum of both levels
-     - 0.099%
+     - 0.097%
      - 3.0%
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - power, typical corner, sustained workload
-     - 219.61 mW, of which each lane 48.48 mW
+     - 219.66 mW, of which each lane 48.48 mW
      - none
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-clean-signoff.rst``
 
 Power at the slow and fast corners is not measured.
 
@@ -277,7 +277,7 @@ What was not checked
      - none
    * - capture and fault coverage of scan
      - Only the shift through every chain is simulated.
-     - ``runs/2026-12-21-top-signoff.rst``
+     - ``runs/2026-12-21-clean-signoff.rst``
    * - power at the slow and fast corners
      - Sign-off reports power at the typical corner alone.
      - both sign-off records
@@ -295,4 +295,4 @@ Nothing stands in ``signoff/pending``. These are met with little margin or are o
      - Record
    * - slew at the lane's SRAM data inputs, slow corner
      - 0.588 ns against 0.595 ns, met with little margin
-     - ``runs/2026-12-21-lane-signoff.rst``
+     - ``runs/2026-12-21-clean-signoff.rst``
