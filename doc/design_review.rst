@@ -246,8 +246,8 @@ The top's clocking changed after the first routed top missed its clock offsets: 
    * - C7
      - Both chains are balanced at the slow corner, and a chain of buffers scales differently across corners than a tree with long wires. On placement parasitics the development top read +0.285 ns at the slow corner and −0.184 ns at the fast one for ``clk_csr``.
      - medium
-     - The trim picks the first buffer's size by the larger of the two corners' offsets. On the rebuilt top sign-off read −18, −27 and −11 ps at the slow, typical and fast corners.
-     - ``make check-targets`` (clock offsets, three corners), ``runs/2026-12-21-top-signoff.rst``
+     - The trim picks the first buffer's size by the larger of the two corners' offsets. On the rebuilt top sign-off read −18, −27 and −11 ps at the slow, typical and fast corners, and +9, −17 and −10 ps on the top of the uninterrupted ``make signoff``.
+     - ``make check-targets`` (clock offsets, three corners), ``runs/2026-12-21-top-signoff.rst``, ``runs/2026-12-21-clean-signoff.rst``
    * - C8
      - ``set_load 0.500`` applies to minimum delays too, so the lane's output hold budget is judged at a later switching time than a short top wire gives.
      - low

@@ -191,3 +191,18 @@ Own checks
 - Targets: clock skew across levels 83 ps slow (top 5.674 ns, lanes 5.676 to 5.756 ns) and 34 ps fast; ``clk_csr`` to ``clk`` +9 ps slow, −17 ps typical, −10 ps fast (limit 50 ps); IR drop 0.054% + 0.043% = 0.097% (limit 3.0%); channels 37.80 µm; aspect 1.275; five-cycle latencies 5 and 2 cycles.
 - Scan shift in simulation: lane 8 chains of 599 to 600 (4,793 of 4,793 flip-flops), top 8 chains of 2,792 to 2,796 through all four lanes (22,342 of 22,342).
 - Four-state reset, on the RTL of both levels in Icarus: every output takes its reset value.
+
+End of the run
+--------------
+
+``make views`` then wrote every view of both levels into ``build/views`` (GDS, LEF, Liberty and SPEF at three corners, netlist, SDC for func and shift). ``make signoff`` ended at 17:45 with exit status 0 and these lines:
+
+.. code-block:: text
+
+   make signoff: dbf_lane: SIGNOFF PASS dbf_lane: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   make signoff: dbf: SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, faults, record
+   make signoff: own check check-reset-x PASS
+   make signoff: own check check-flat-timing PASS
+   make signoff: own check check-targets PASS
+   make signoff: own check check-scan PASS
+   make signoff: views: PASS, every view in build/views

@@ -6,12 +6,12 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-Both levels give SIGNOFF PASS from one uninterrupted `make signoff`, run untouched in a fresh clone of commit 50bf00d ("README: the CI run of this session") with an empty build folder and the locked limits beside it (`runs/2026-12-21-clean-signoff.rst`). It built both levels from synthesis to GDS, the top on the lane's views of the same run, with threads pinned (flow 8, lane sign-off 6, top sign-off 12), from 10:41; the top's sign-off ended at 17:35. The flow, constraints, RTL and benches of this commit are those of 50bf00d; the commits since changed CI and documents only. The sign-off command is `signoff` 1.6d.
+Both levels give SIGNOFF PASS from one uninterrupted `make signoff`, run untouched in a fresh clone of commit 50bf00d ("README: the CI run of this session") with an empty build folder and the locked limits beside it (`runs/2026-12-21-clean-signoff.rst`). It built both levels from synthesis to GDS, the top on the lane's views of the same run, with threads pinned (flow 8, lane sign-off 6, top sign-off 12), from 10:41 to 17:45, and ended with every line PASS and exit status 0. The flow, constraints, RTL and benches of this commit are those of 50bf00d; the commits since changed CI and documents only. The sign-off command is `signoff` 1.6d.
 
 - **`dbf_lane`: SIGNOFF PASS**, 29 checks passed (the lock check among them), `signoff/pending` empty. Every flow count and every figure equals those of the first `make signoff` run (`runs/2026-12-21-lane-signoff.rst`): the flow repeats exactly at 8 threads.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views, `signoff/pending` empty.
 - **Release runs:** `signoff run signoff/dbf_lane.toml --release` on the same databases: SIGNOFF PASS, 30 passed. `signoff run signoff/dbf.toml --release` was still running when this was written.
-- **Own checks: PASS**: four-state reset, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.102 ns, hold +0.055 ns fast), targets, and scan shift (lane 8 chains of 599 to 600, top 8 chains of 2,792 to 2,796 through all four lanes). `make views` was still running when this was written.
+- **Own checks: PASS**: four-state reset, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.102 ns, hold +0.055 ns fast), targets, and scan shift (lane 8 chains of 599 to 600, top 8 chains of 2,792 to 2,796 through all four lanes). `make views` wrote every view of both levels (`views: PASS`).
 - The first `make signoff` run (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`) was changed while it ran; its records stay as the history of the fixes.
 - DRC ran the kit's main deck at both levels; its extra rules were left out, as `signoff` does at a release over 10,000 cells.
 - **RTL freeze** stands since commit "Run the top's whole sign-off and the own checks on the routed layouts; declare RTL freeze"; the RTL has not changed since. The outline is fixed at 3,807.84 × 2,986.20 µm (lanes 3,327.36 × 706.86 µm), as the locked limits hold it.
@@ -56,7 +56,7 @@ The test command of continuous integration is `.ci/run`, which runs `make ci`: t
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every level from its sources: the lane to GDS with three repair rounds and its views, then its sign-off beside the top's flow on those views, the top's sign-off, the own checks and the hand-off views, ending with one line for each; threads pinned (flow 8, lane sign-off 6, top sign-off 12), about six hours |
+| `make signoff` | every level from its sources: the lane to GDS with three repair rounds and its views, then its sign-off beside the top's flow on those views, the top's sign-off, the own checks and the hand-off views, ending with one line for each; threads pinned (flow 8, lane sign-off 6, top sign-off 12), about seven hours on 15 cores (10:41 to 17:45 in `runs/2026-12-21-clean-signoff.rst`) |
 | `make layouts` | both levels to GDS without sign-off |
 | `make views` | the hand-off views of both levels in `build/views` (`doc/integration.rst`) |
 | `make own-checks`, `make own-checks-cases` | the own checks (four-state reset, flat timing, targets, scan shift), and each on a bad input, which it must refuse |
