@@ -206,3 +206,18 @@ End of the run
    make signoff: own check check-targets PASS
    make signoff: own check check-scan PASS
    make signoff: views: PASS, every view in build/views
+
+Release run of the top
+~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/dbf.toml --release -j 10 --out build/signoff/dbf.release`` on the same databases, from 17:25 to 17:52, started while the top's sign-off above was running its DRC and LVS:
+
+.. code-block:: text
+
+   figures: bench_range_bin_cycles=512 synth_cells=6934 die_area_um2=1.1371e+07 core_area_um2=1.108e+07
+            cell_area_um2=3.9278e+05 wire_length_um=1.9848e+06 power_mw=219.66 period_ns=8.68
+            setup_slack_ns=0.13443 hold_slack_ns=0.054952 timed_endpoints=15200 exceptions=8
+            excepted_endpoints=790 max_delays_ns=48.68
+   SIGNOFF PASS dbf: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its ``record`` check compared the figures with those that the run above had written to ``runs/signoff.csv`` and passed (16 of 16 items). With the lane's release run, both levels pass ``signoff run --release``.

@@ -125,7 +125,7 @@ Each row is one run of the flow; its record, where one was written, is beside th
      - 776,607 (63.5%)
    * - ``2026-12-21-clean-signoff``
      - ``dbf``
-     - the same ``make signoff``: GDS on the lane's views of that run, two repair rounds and the scripted change after routing, whole sign-off SIGNOFF PASS; flat timing, targets and reset checks PASS
+     - the same ``make signoff``: GDS on the lane's views of that run, two repair rounds and the scripted change after routing, whole sign-off SIGNOFF PASS, and ``--release`` SIGNOFF PASS; every own check PASS
      - +0.134 (sign-off)
      - 0
      - +0.055 fast, +0.389 slow (sign-off); +0.055 fast flat

@@ -10,7 +10,7 @@ Both levels give SIGNOFF PASS from one uninterrupted `make signoff`, run untouch
 
 - **`dbf_lane`: SIGNOFF PASS**, 29 checks passed (the lock check among them), `signoff/pending` empty. Every flow count and every figure equals those of the first `make signoff` run (`runs/2026-12-21-lane-signoff.rst`): the flow repeats exactly at 8 threads.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views, `signoff/pending` empty.
-- **Release runs:** `signoff run signoff/dbf_lane.toml --release` on the same databases: SIGNOFF PASS, 30 passed. `signoff run signoff/dbf.toml --release` was still running when this was written.
+- **Release 1.0** (tag `v1.0`, the commit "Release 1.0"): `signoff run signoff/dbf_lane.toml --release` and `signoff run signoff/dbf.toml --release` on the databases of that run both gave SIGNOFF PASS (lane 30 passed, top 31 passed; `runs/2026-12-21-clean-signoff.rst`). Its flow, constraints, RTL, benches and sign-off configuration are those of 50bf00d, from which every figure here comes; the commits between changed only the order of CI's targets and the documents, so `make signoff` in a fresh clone of the release runs the same flow; the lane has been seen to repeat exactly at 8 threads, the top has been built once from it.
 - **Own checks: PASS**: four-state reset, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.102 ns, hold +0.055 ns fast), targets, and scan shift (lane 8 chains of 599 to 600, top 8 chains of 2,792 to 2,796 through all four lanes). `make views` wrote every view of both levels (`views: PASS`).
 - The first `make signoff` run (`runs/2026-12-21-lane-signoff.rst`, `runs/2026-12-21-top-signoff.rst`) was changed while it ran; its records stay as the history of the fixes.
 - DRC ran the kit's main deck at both levels; its extra rules were left out, as `signoff` does at a release over 10,000 cells.
@@ -80,12 +80,13 @@ No test catches these mutants of the last runs. None can be seen at the ports in
 
 ## Open items
 
-- **Release 1.0** is not declared: the top's release run had not finished when this was written.
 - **SRAM input slew in the lane:** 0.588 ns against 0.595 ns at the slow corner (`g_cube[1]` `A_DIN[24]`). Each repair round buffers the inputs that it reads above its threshold, and its placement changes push others up in the strip between the cube SRAM rows (`runs/2026-12-21-lane-signoff.rst`; the same figure in `runs/2026-12-21-clean-signoff.rst`).
 - **Output load budget for hold:** the lane's outputs are loaded with 0.5 pF for minimum delays too, so the lane's output hold budget is judged at a later switching time than a short top wire gives (review finding C8); flat timing judges the real wires.
 - **No shared clock path across levels:** the lanes' branch and the top's registers share no clock path (review finding C5), so the derates get no reconvergence credit on the crossings; the hold repair pays for it, and the top's scripted change keeps 0.10 ns more hold room at every lane input for it.
 - The spines are 220 and 260 µm wide against the plan's 150 and 100, and the die aspect is 1.275 against a limit of 1.3. Review findings W2 to W5 (spine widths, the merger's multiplexer at the north end, a shared ingest bus) stay open: the outline is fixed at RTL freeze, and the top meets timing without them.
 - The lane is 1.8 times the planned 20,000 cells; no function was cut or added to move it.
+- **CI time:** 27.5 minutes at the last CI run that was timed alone, against an aim of 20; the lane's checks now run beside the top's flow, but the two global placements (11 and 8 minutes) cannot overlap, since the top's timing-driven placement needs the placed lane's views.
+- The top's tree step inserted 1,770 hold buffers in the uninterrupted run, against 329 in the first run, whose tree was built on earlier lane views and before latches were counted; the cause was not traced. The top meets hold with them (`runs/2026-12-21-clean-signoff.rst`).
 
 ## Documents
 
