@@ -52,7 +52,7 @@ Both levels give SIGNOFF PASS from one uninterrupted `make signoff`, run untouch
 
 You need the installed tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `/opt/orfs/flow` with OpenROAD and Yosys, the IHP SG13G2 kit at `/opt/pdk`, Verilator 5, Icarus Verilog and Python 3.11. Make `build/` a link to a folder with room (about 20 GB) before the long runs. Every flow stage is redone when the content of its inputs changes, not their dates.
 
-The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. The function checks run beside the flow, and the lane's own floorplan, scan and early checks run beside the top's flow, which needs only the placed lane's views. The two global placements, which cannot overlap, are most of its time: 11 minutes for the lane and 8 for the top at 4 threads, measured in a fresh clone of this change on a machine that ran the sign-off flow at the same time. CI passed in a fresh clone of commit "Follow scan chains through up to 32 buffers in the floorplan checks" with an empty HOME in 27.5 minutes, before the lane's checks ran beside the top; `.ci/run` passed again in a fresh clone of the change with an empty HOME, at the lowest priority beside the sign-off flow, which leaves its time without meaning (39 minutes). Views of the lane written from its floorplan would let the top start at once, but the top's timing-driven placement stopped on them (RSZ-2008), so CI keeps the placed lane's views.
+The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. The function checks run beside the flow, and the lane's own floorplan, scan and early checks run beside the top's flow, which needs only the placed lane's views. The two global placements, which cannot overlap, are most of its time: 11 minutes for the lane and 8 for the top at 4 threads, measured in a fresh clone of this change on a machine that ran the sign-off flow at the same time. `.ci/run` passed in a fresh clone of the release commit ("Release 1.0") with an empty HOME, on an otherwise idle machine, in 24.7 minutes (1,484 s; aim 20); before the lane's checks ran beside the top it took 27.5 minutes. Views of the lane written from its floorplan would let the top start at once, but the top's timing-driven placement stopped on them (RSZ-2008), so CI keeps the placed lane's views.
 
 | Command | What it does |
 |---|---|
@@ -85,7 +85,7 @@ No test catches these mutants of the last runs. None can be seen at the ports in
 - **No shared clock path across levels:** the lanes' branch and the top's registers share no clock path (review finding C5), so the derates get no reconvergence credit on the crossings; the hold repair pays for it, and the top's scripted change keeps 0.10 ns more hold room at every lane input for it.
 - The spines are 220 and 260 µm wide against the plan's 150 and 100, and the die aspect is 1.275 against a limit of 1.3. Review findings W2 to W5 (spine widths, the merger's multiplexer at the north end, a shared ingest bus) stay open: the outline is fixed at RTL freeze, and the top meets timing without them.
 - The lane is 1.8 times the planned 20,000 cells; no function was cut or added to move it.
-- **CI time:** 27.5 minutes at the last CI run that was timed alone, against an aim of 20; the lane's checks now run beside the top's flow, but the two global placements (11 and 8 minutes) cannot overlap, since the top's timing-driven placement needs the placed lane's views.
+- **CI time:** 24.7 minutes in a fresh clone of the release, against an aim of 20; the lane's checks now run beside the top's flow, but the two global placements (11 and 8 minutes) cannot overlap, since the top's timing-driven placement needs the placed lane's views.
 - The top's tree step inserted 1,770 hold buffers in the uninterrupted run, against 329 in the first run, whose tree was built on earlier lane views and before latches were counted; the cause was not traced. The top meets hold with them (`runs/2026-12-21-clean-signoff.rst`).
 
 ## Documents
