@@ -87,7 +87,7 @@ views-lane-netlist:
 
 $(addprefix views-lane-sdc-,$(VIEW_MODES)): views-lane-sdc-%:
 	$(call view_session,dbf_lane_$*_sdc,\
-	  VIEW_LIBS="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(foreach m,$(LANE_SRAMS),$(VIEW_SRAMS)/$(m)_slow_1p08V_125C.lib)" \
+	  VIEW_LIBS="$(CELL_LIB_SLOW) $(foreach m,$(LANE_SRAMS),$(VIEW_SRAMS)/$(m)_slow_1p08V_125C.lib)" \
 	  VIEW_ODB=$(LANE_FINAL)/6_final.odb VIEW_SPEF=$(VIEWS_LANE_SPEF)/slow.spef VIEW_SDC=constraints/dbf_lane.sdc \
 	  VIEW_MODE_VAR=LANE_MODE VIEW_MODE=$* VIEW_OUT=$(VIEWS_DIR)/dbf_lane_$*.sdc,\
 	  scripts/views_sdc.tcl)
@@ -119,7 +119,7 @@ $(addprefix views-top-lib-,$(VIEW_CORNERS)): views-top-lib-%:
 
 $(addprefix views-top-sdc-,$(VIEW_MODES)): views-top-sdc-%:
 	$(call view_session,dbf_$*_sdc,\
-	  VIEW_LIBS="$(VIEW_PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(TOP_LANE_VIEWS)/dbf_lane_slow.lib" \
+	  VIEW_LIBS="$(CELL_LIB_SLOW) $(TOP_LANE_VIEWS)/dbf_lane_slow.lib" \
 	  VIEW_ODB=$(TOP_FINAL)/6_final.odb VIEW_SPEF=$(VIEWS_TOP_SPEF)/parasitics/slow.spef VIEW_SDC=constraints/dbf.sdc \
 	  VIEW_MODE_VAR=DBF_MODE VIEW_MODE=$* VIEW_OUT=$(VIEWS_DIR)/dbf_$*.sdc,\
 	  scripts/views_sdc.tcl)

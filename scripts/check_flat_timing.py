@@ -9,6 +9,9 @@ import sys
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from cell_libs import cell_lib  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PLATFORM_DIR = FLOW_HOME / "platforms/ihp-sg13g2"
@@ -68,7 +71,7 @@ class Level:
         spef = work / f"{self.name}.spef"
         self.spef = {corner: spef for corner in CORNERS}
         self.tree = stage != "3_place"
-        environment = dict(os.environ, PLATFORM_DIR=str(PLATFORM_DIR), FLAT_ODB=str(odb),
+        environment = dict(os.environ, CELL_LIB_SLOW=str(cell_lib("slow")), CELL_LIB_FAST=str(cell_lib("fast")), PLATFORM_DIR=str(PLATFORM_DIR), FLAT_ODB=str(odb),
                            FLAT_NETLIST=str(self.netlist), FLAT_SPEF=str(spef))
         if stage in ("6_final", "5_route"):
             self.source = f"{odb.name} with parasitics extracted here, one set for both corners"
@@ -95,7 +98,7 @@ def run_session(work, top, lane, lane_views, top_sdc, role, corner, mode):
     log = work / f"{name}.log"
     out.unlink(missing_ok=True)
     propagated = {"flat": top.tree and lane.tree, "lane": lane.tree, "top": top.tree}[role]
-    environment = dict(os.environ, PLATFORM_DIR=str(PLATFORM_DIR), FLAT_ROLE=role, FLAT_CORNER=corner,
+    environment = dict(os.environ, CELL_LIB_SLOW=str(cell_lib("slow")), CELL_LIB_FAST=str(cell_lib("fast")), PLATFORM_DIR=str(PLATFORM_DIR), FLAT_ROLE=role, FLAT_CORNER=corner,
                        FLAT_MODE=mode, FLAT_OUT=str(out), FLAT_PROPAGATED="1" if propagated else "0",
                        FLAT_TOP_NETLIST=str(top.netlist), FLAT_TOP_SPEF=str(top.spef[corner]),
                        FLAT_LANE_NETLIST=str(lane.netlist), FLAT_LANE_SPEF=str(lane.spef[corner]),

@@ -7,11 +7,14 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from cell_libs import cell_lib  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
 PLATFORM_DIR = FLOW_HOME / "platforms/ihp-sg13g2"
-CELL_LIB = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+CELL_LIB = cell_lib("typ")
 SRAM_LIB = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 STAGES = ["5_route", "4_cts", "3_place"]
@@ -37,7 +40,7 @@ def level_netlist(name, results, signoff, work, lane_results):
     else:
         return None, f"no final netlist or database in {results}"
     netlist = work / f"{name}.v"
-    environment = dict(os.environ, PLATFORM_DIR=str(PLATFORM_DIR), FLAT_ODB=str(odb), FLAT_NETLIST=str(netlist))
+    environment = dict(os.environ, CELL_LIB_SLOW=str(cell_lib("slow")), PLATFORM_DIR=str(PLATFORM_DIR), FLAT_ODB=str(odb), FLAT_NETLIST=str(netlist))
     environment.pop("FLAT_SPEF", None)
     if name == "dbf":
         environment["FLAT_LANE_LIB"] = str(lane_results / "dbf_lane_slow.lib")

@@ -8,11 +8,14 @@ import subprocess
 import sys
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from cell_libs import cell_lib  # noqa: E402
+
 import odb
 
 ROOT = Path(__file__).resolve().parent.parent
 PDK_ROOT = Path(os.environ.get("PDK_ROOT", "/opt/pdk"))
-CELL_LIB = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+CELL_LIB = cell_lib("typ")
 SRAM_LIB = PDK_ROOT / "ihp-sg13g2/libs.ref/sg13g2_sram/lib"
 SRAMS = ["RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"]
 STAGES = ["6_final", "5_route", "4_cts", "3_place", "2_floorplan"]

@@ -1,19 +1,16 @@
 # Lane port timing, one corner and one mode
 
-# The cells' Liberty is the platform's copy, which the flow and sign-off read;
-# the kit's own copy is a later revision that differs in about 7,000 lines.
-set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
-set cells $flow_home/platforms/ihp-sg13g2/lib
+# The cells' Liberty is the one that signoff/cells.toml names for sign-off
+# and the flow, passed in CELL_LIB_SLOW and CELL_LIB_FAST.
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set role $::env(FLAT_ROLE)
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
-set cell_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C} $corner]
 puts "flat timing: $role at the $corner corner in $mode mode"
 
 # Load one corner
-read_liberty $cells/sg13g2_stdcell_$cell_suffix.lib
+read_liberty $::env(CELL_LIB_[string toupper $corner])
 read_liberty $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_suffix.lib
 read_liberty $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_suffix.lib
 

@@ -1,12 +1,11 @@
 # Netlist and parasitics of one level
 
 set platform $::env(PLATFORM_DIR)
-set cells $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # Load the slow corner
 # Extraction and estimation give one set of parasitics, which serves both corners.
-read_liberty $cells/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty $::env(CELL_LIB_SLOW)
 read_liberty $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 if {[info exists ::env(FLAT_LANE_LIB)]} {

@@ -11,9 +11,11 @@ import tempfile
 from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from cell_libs import cell_lib  # noqa: E402
+
 ROOT = Path(__file__).resolve().parent.parent
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-PLATFORM_LIB = FLOW_HOME / "platforms/ihp-sg13g2/lib"
 MODES = ["func", "shift"]
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 STAGES = ["6_final", "5_route", "4_cts", "3_place", "2_floorplan"]
@@ -22,9 +24,8 @@ TABLE = "doc/generated/lane_budgets.rst"
 
 # Read the lane with its tree and write back the constraints as read
 CONSTRAINTS_TCL = """
-set cells {platform_lib}
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
-read_liberty $cells/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty {cell_lib_slow}
 read_liberty $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
 read_liberty $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 read_db {odb}
@@ -35,7 +36,7 @@ write_sdc -no_timestamp -digits 4 {out}
 
 # Trace every lane pin to the top registers behind it
 TRACE_TCL = """
-read_liberty {platform_lib}/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty {cell_lib_slow}
 read_liberty {lane_lib}
 read_verilog {netlist}
 link_design dbf
@@ -406,7 +407,7 @@ def main():
     def constraints_session(mode):
         out = work / f"lane_{mode}.sdc"
         out.unlink(missing_ok=True)
-        text = CONSTRAINTS_TCL.format(platform_lib=PLATFORM_LIB, odb=odb, tree=int(tree),
+        text = CONSTRAINTS_TCL.format(cell_lib_slow=cell_lib("slow"), odb=odb, tree=int(tree),
                                       sdc=Path(args.sdc).resolve(), out=out)
         environment = {key: value for key, value in os.environ.items() if key not in ("LANE_VIEW", "LANE_MODE")}
         environment["LANE_MODE"] = mode
@@ -417,7 +418,7 @@ def main():
     def trace_session():
         out = work / "trace.txt"
         out.unlink(missing_ok=True)
-        text = TRACE_TCL.format(platform_lib=PLATFORM_LIB, lane_lib=lane_lib.resolve(), netlist=netlist.resolve(),
+        text = TRACE_TCL.format(cell_lib_slow=cell_lib("slow"), lane_lib=lane_lib.resolve(), netlist=netlist.resolve(),
                                 lanes=" ".join(LANES), out=out)
         code = run_tool(["sta", "-no_init", "-exit"], text, work / "trace.tcl", work / "trace.log")
         return "trace", code, out

@@ -2,13 +2,12 @@
 
 set platform $::env(PLATFORM_DIR)
 set corner $::env(VIEW_CORNER)
-set cell_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
 puts "top views: $corner corner from $::env(VIEW_ODB)"
 
 # Load one corner only
 # The lanes are macros, timed by their own view of the same corner. With
 # several corners loaded, a fast view would take the slow clock-to-output.
-read_liberty $platform/lib/sg13g2_stdcell_$cell_suffix.lib
+read_liberty $::env(CELL_LIB_[string toupper $corner])
 read_liberty $::env(VIEW_LANE_DIR)/dbf_lane_$corner.lib
 read_db $::env(VIEW_ODB)
 set ::clock_tree_built 1

@@ -1,6 +1,6 @@
 # Scheldt-DBF top level
 
-include = "signoff/dbf.limits.toml"
+include = ["signoff/dbf.limits.toml", "signoff/cells.toml"]
 design = "designs/dbf.json"
 related_clocks = [["clk", "clk_csr"]]
 

@@ -1,5 +1,5 @@
 # Scheldt-DBF lane (dbf_lane): the implementation's part
-include = "signoff/dbf_lane.limits.toml"
+include = ["signoff/dbf_lane.limits.toml", "signoff/cells.toml"]
 design = "designs/dbf_lane.json"
 
 # Equivalence, gate simulation and the decks take long at 45,000 cells

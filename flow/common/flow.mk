@@ -1,6 +1,8 @@
 # Flow stages keyed on content
 
 FLOW_HOME ?= /opt/orfs/flow
+
+include $(dir $(lastword $(MAKEFILE_LIST)))cells.mk
 FLOW_CORES ?= 4
 
 # The platform bars sg13g2_slgcp_1, which the clock-gate wrapper uses. The

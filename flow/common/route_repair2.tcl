@@ -12,11 +12,11 @@ set platform $::env(PLATFORM_DIR)
 # Load both corners: the cells, and the macros' views that REPAIR_MACROS_SLOW
 # and REPAIR_MACROS_FAST list (the SRAMs in the lane, the lane at the top)
 define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty -corner slow $::env(CELL_LIB_SLOW)
 foreach lib $::env(REPAIR_MACROS_SLOW) {
   read_liberty -corner slow $lib
 }
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+read_liberty -corner fast $::env(CELL_LIB_FAST)
 foreach lib $::env(REPAIR_MACROS_FAST) {
   read_liberty -corner fast $lib
 }

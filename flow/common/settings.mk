@@ -7,6 +7,17 @@ PROJECT_ROOT := $(abspath $(FLOW_COMMON)/../..)
 export PLATFORM = ihp-sg13g2
 export CORNERS = slow fast
 
+# Cell Liberty
+# The kit's cell Liberty, as signoff/cells.toml names it, in place of the
+# platform's copy, at every corner and in synthesis. The platform's own
+# settings take these only where they are unset, and the macros' views
+# follow from each level's ADDITIONAL_*_LIBS.
+include $(FLOW_COMMON)/cells.mk
+export SLOW_LIB_FILES = $(CELL_LIB_SLOW) $(ADDITIONAL_SLOW_LIBS)
+export FAST_LIB_FILES = $(CELL_LIB_FAST) $(ADDITIONAL_FAST_LIBS)
+export TYP_LIB_FILES = $(CELL_LIB_TYP) $(ADDITIONAL_TYP_LIBS)
+export LIB_FILES = $(TYP_LIB_FILES)
+
 # Synthesis
 # ABC's area script, which also maps for delay, gives faster logic on this
 # kit than its speed script.

@@ -5,7 +5,7 @@ TOP_WORK ?= build/dbf
 TOP_RESULTS = $(TOP_WORK)/results/ihp-sg13g2/dbf/base
 TOP_RTL ?= $(filter-out rtl/dbf_lane.sv,$(sort $(wildcard rtl/*.sv)))
 TOP_SDC = constraints/dbf.sdc
-TOP_SETTINGS = $(TOP_CONFIG) flow/common/settings.mk flow/dbf/outline.tcl
+TOP_SETTINGS = $(TOP_CONFIG) flow/common/settings.mk $(CELL_SETTINGS) flow/dbf/outline.tcl
 
 # Lane views
 # The lane's own flow writes them: from the routed and repaired lane by

@@ -5,7 +5,7 @@ LANE_WORK ?= build/dbf_lane
 LANE_RESULTS = $(LANE_WORK)/results/ihp-sg13g2/dbf_lane/base
 LANE_RTL := $(call design_files,designs/dbf_lane.json) rtl/dbf_clock_gate.sv
 LANE_SDC = constraints/dbf_lane.sdc
-LANE_SETTINGS = $(LANE_CONFIG) flow/common/settings.mk flow/dbf_lane/route.mk
+LANE_SETTINGS = $(LANE_CONFIG) flow/common/settings.mk $(CELL_SETTINGS) flow/dbf_lane/route.mk
 LANE_LAYOUT = $(LANE_SETTINGS) flow/dbf_lane/floorplan.mk
 LANE_SOURCES = VERILOG_FILES="$(abspath $(LANE_RTL))"
 

@@ -3,12 +3,11 @@
 set platform $::env(PLATFORM_DIR)
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 set corner $::env(VIEW_CORNER)
-set cell_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C fast fast_1p32V_m55C typ typ_1p20V_25C} $corner]
 
 # Load one corner only
 # With several corners loaded, the fast view takes the slow clock-to-output and hides hold at the top.
-read_liberty $platform/lib/sg13g2_stdcell_$cell_suffix.lib
+read_liberty $::env(CELL_LIB_[string toupper $corner])
 read_liberty $sram/RM_IHPSG13_1P_512x64_c2_bm_bist_$sram_suffix.lib
 read_liberty $sram/RM_IHPSG13_2P_256x32_c2_bm_bist_$sram_suffix.lib
 read_db $::env(VIEW_ODB)
