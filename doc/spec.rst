@@ -44,6 +44,8 @@ For each cell and sub-band the grouper sums magnitudes over the receivers:
 
 with \|−32768\| = 32768, so *M* needs 21 bits. The empty sub-band *e* is the *s* of the smallest *M*, the lowest *s* on a tie. Transmitter *m* (0 to 2) lies in sub-band (*e* + 1 + *m*) mod 4, and the resolved Doppler index is *v* = 32·((*e* + 1) mod 4) + *c*, from 0 to 127.
 
+The grouper takes five stages per pair of words: the SRAM read, the capture, the absolute values, \|I\| + \|Q\| and the running sum, whose result is compared with the smallest sum so far in the cycle after the last receiver. The running sum restarts on the first receiver by a flag that is decoded from the word index one stage ahead. It is added as a lower part of 11 bits and an upper part of 10 bits that is formed for both carries and then selected, and the comparison is made in three groups of 7 bits. These shorten the logic of the slowest path in a lane and change no result or cycle.
+
 Compensator
 ~~~~~~~~~~~
 

@@ -44,6 +44,7 @@ module dbf_grouper (
   logic        parity_magnitude;
   logic [5:0]  word_magnitude;
   logic        first_magnitude;
+  logic        restart_magnitude;
   logic [17:0] magnitude [4];
 
   logic [1:0]  valid_sum;
@@ -52,7 +53,14 @@ module dbf_grouper (
   logic        first_sum;
   logic [20:0] sum [4];
 
+  logic [20:0] base [4];
+  logic [11:0] low [4];
+  logic [9:0]  high [4];
+  logic [9:0]  high_carry [4];
+
   logic [20:0] minimum [4];
+  logic [2:0]  group_below [4];
+  logic [2:0]  group_equal [4];
   logic [1:0]  band [4];
   logic        smaller [4];
   logic [1:0]  chosen [4];
@@ -132,6 +140,7 @@ module dbf_grouper (
       parity_magnitude <= 1'b0;
       word_magnitude <= '0;
       first_magnitude <= 1'b0;
+      restart_magnitude <= 1'b1;
       for (int k = 0; k < 4; k++) begin
         magnitude[k] <= '0;
       end
@@ -140,6 +149,7 @@ module dbf_grouper (
       parity_magnitude <= parity_absolute;
       word_magnitude <= word_absolute;
       first_magnitude <= first_absolute;
+      restart_magnitude <= word_absolute[3:0] == 4'd0;
       for (int k = 0; k < 4; k++) begin
         magnitude[k] <= {1'b0, absolute_i[k]} + {1'b0, absolute_q[k]};
       end
@@ -147,6 +157,18 @@ module dbf_grouper (
   end
 
   // Sum over the 16 receivers of a sub-band
+  // The first receiver's flag is decoded a stage early, and the upper half
+  // of the sum is added for both carries from the lower half and then
+  // selected, to keep the carry chain to 12 bits.
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      base[k] = restart_magnitude ? 21'd0 : sum[k];
+      low[k] = {1'b0, base[k][10:0]} + {1'b0, magnitude[k][10:0]};
+      high[k] = base[k][20:11] + {3'b0, magnitude[k][17:11]};
+      high_carry[k] = base[k][20:11] + {3'b0, magnitude[k][17:11]} + 10'd1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_sum <= '0;
@@ -163,7 +185,7 @@ module dbf_grouper (
       first_sum <= first_magnitude;
       for (int k = 0; k < 4; k++) begin
         if (valid_magnitude[k / 2]) begin
-          sum[k] <= ((word_magnitude[3:0] == 4'd0) ? 21'd0 : sum[k]) + 21'(magnitude[k]);
+          sum[k] <= {low[k][11] ? high_carry[k] : high[k], low[k][10:0]};
         end
       end
     end
@@ -173,9 +195,16 @@ module dbf_grouper (
   assign band_done = word_sum[3:0] == 4'd15;
   assign cell_done = word_sum[5:4] == 2'd3;
 
+  // Compare in three groups of seven bits
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      smaller[k] = (word_sum[5:4] == 2'd0) || (sum[k] < minimum[k]);
+      for (int g = 0; g < 3; g++) begin
+        group_below[k][g] = sum[k][7 * g +: 7] < minimum[k][7 * g +: 7];
+        group_equal[k][g] = sum[k][7 * g +: 7] == minimum[k][7 * g +: 7];
+      end
+      smaller[k] = (word_sum[5:4] == 2'd0) || group_below[k][2]
+                   || (group_equal[k][2] && group_below[k][1])
+                   || (group_equal[k][2] && group_equal[k][1] && group_below[k][0]);
       chosen[k] = smaller[k] ? word_sum[5:4] : band[k];
     end
   end

@@ -33,6 +33,10 @@ export PDN_TCL = $(LANE_FLOW)/pdn.tcl
 # Placement
 export PLACE_DENSITY = 0.60
 
+# Cube SRAM inputs get their buffers after global placement, ahead of the
+# placement's design repair, which then buffers the wires that lead to them.
+export PRE_RESIZE_TCL = $(LANE_FLOW)/sram_inputs.tcl
+
 # Scan
 # The flip-flops become scan flip-flops after the floorplan, ahead of the
 # power grid, and the chains are stitched by place before global placement.

@@ -23,7 +23,7 @@ $(eval $(call flow_stage,lane,floorplan,synth,\
   $(LANE_RESULTS)/2_floorplan.odb,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SOURCES)))
 
 $(eval $(call flow_stage,lane,place,floorplan,\
-  $(LANE_LAYOUT) flow/common/post_place.tcl flow/dbf_lane/scan_stitch.tcl,\
+  $(LANE_LAYOUT) flow/common/post_place.tcl flow/dbf_lane/scan_stitch.tcl flow/dbf_lane/sram_inputs.tcl,\
   do-place,\
   $(LANE_RESULTS)/3_place.odb,$(LANE_CONFIG),$(LANE_WORK),$(LANE_SOURCES)))
 
