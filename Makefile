@@ -108,7 +108,7 @@ signoff:
 
 # Continuous integration
 # The function checks and the flow share no files, so they run side by side.
-ci: model-test check-lane-function
+ci: model-test check-lane-function check-grouper check-grouper-case
 	$(MAKE) --no-print-directory --output-sync=target -j 2 check-function ci-flow
 
 clean:

@@ -88,3 +88,20 @@ check-scan-case:
 
 # Every bad input, and the own scan netlist
 own-checks-cases: check-reset-x-case check-flat-timing-case check-targets-case check-scan-own check-scan-case
+
+# Grouper against its release 1.0 form, by k-induction
+GROUPER_PROOF = tests/formal/grouper
+.PHONY: check-grouper check-grouper-case
+check-grouper:
+	@mkdir -p $(CHECKS_WORK)/grouper
+	sed 's#^dbf_grouper.sv#$(abspath rtl/dbf_grouper.sv)#; s#^\([a-z]*\.sv\)#$(abspath $(GROUPER_PROOF))/\1#' \
+	  $(GROUPER_PROOF)/grouper.sby > $(CHECKS_WORK)/grouper/grouper.sby
+	sby -f $(CHECKS_WORK)/grouper/grouper.sby
+
+# A restart flag that leaves reset clear
+check-grouper-case:
+	@mkdir -p $(CHECKS_WORK)/grouper_case
+	sed "s/restart_magnitude <= 1'b1;/restart_magnitude <= 1'b0;/" rtl/dbf_grouper.sv > $(CHECKS_WORK)/grouper_case/dbf_grouper.sv
+	sed 's#^dbf_grouper.sv#$(abspath $(CHECKS_WORK))/grouper_case/dbf_grouper.sv#; s#^\([a-z]*\.sv\)#$(abspath $(GROUPER_PROOF))/\1#' \
+	  $(GROUPER_PROOF)/grouper.sby > $(CHECKS_WORK)/grouper_case/grouper.sby
+	$(call expect_failure,check-grouper-case,sby -f $(CHECKS_WORK)/grouper_case/grouper.sby,DONE .FAIL)
