@@ -253,3 +253,50 @@ The top's clocking changed after the first routed top missed its clock offsets: 
      - low
      - Open: ``set_load -min`` at the shortest top wire on the next lane build. Flat timing judges every lane output with the real top wires meanwhile.
      - flat timing, hold at the fast corner
+
+Review of release 1.1
+---------------------
+
+Release 1.1 changes three things. Sign-off, the flow, the views and the own checks read the kit's cell Liberty, revision 0.1.4, named once in ``signoff/cells.toml``, in place of the platform's copy (revision 0.1.3). The grouper's receiver sum restarts on a flag that is decoded one stage early, adds its upper 10 bits for both carries from the lower 11 and selects, and compares with the minimum in three groups of 7 bits. Each of the 304 non-constant inputs of the four cube SRAMs gets its own buffer 30 µm in front of its pin after global placement, and the net from that buffer to the pin is kept from later repairs. The change was reviewed against the requirements alone, with the lane's global placement as data. The fixes went into commit c971f96, whose uninterrupted ``make signoff`` passed at both levels (``runs/2026-12-21-release-1.1-signoff.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The SRAM's clock pin is a plain signal in its LEF, so the buffering script took ``A_CLK`` too, counted 308 inputs and stopped the lane's placement.
+     - high
+     - The clock pin is told by its Liberty role and skipped, and the count of 304 stays as a check.
+     - the lane's placement log (``sram inputs: 304``)
+   * - V2
+     - ``insert_buffer`` appends a number to the names that it is given, so ``set_dont_touch`` on those names matched nothing and no net was kept.
+     - medium
+     - The kept net is taken from the SRAM pin after the insertion, and the script stops if the pin's net did not change.
+     - the lane's placement log
+   * - V3
+     - With the buffers themselves kept, hold repair has nowhere to put a delay on a register that drives one of them, and stops with RSZ-3009 (shown with ideal clocks: −0.632 ns and no repair, against +0.151 ns with only the nets kept).
+     - high
+     - Only the net from buffer to pin is kept. The buffer stays free.
+     - the lane's tree step (2,701 hold delay cells, hold met to its margin) and sign-off's hold at the fast corner, +0.051 ns
+   * - V4
+     - Timing-driven global placement keeps its repairs, so 188 of the 304 inputs were already buffered when the script ran, and each gets a second buffer.
+     - low
+     - The comments now say that the buffers come after global placement's repairs. Setup at every cube SRAM input stays above +4 ns at the slow corner.
+     - sign-off's slack check
+   * - V5
+     - ``-location`` sets a cell's origin, so the buffers of the upper row sat 3.78 µm nearer their SRAM than those of the lower row, four of them inside the read-register rows.
+     - low
+     - The buffer's height and half its width are allowed for.
+     - the lane's floorplan check
+   * - V6
+     - ``CELL_LIB_SLOW`` set in the environment bypassed ``signoff/cells.toml`` and left the other two corners empty without an error, and the stage hashes did not cover the Liberty files.
+     - low
+     - ``flow/common/cells.mk`` resolves all three corners from ``signoff/cells.toml`` every time, stops if one is missing, and hashes the three files into every stage.
+     - ``make -n`` with the file removed stops with the missing Liberty
+
+The old and the new grouper are proved equal at their outputs and in every register, for every input sequence with resets in traffic, by k-induction of a miter of both with the restart flag asserted equal to the old decode (``make check-grouper``, in CI, 4 s). A restart flag that leaves reset clear fails the proof (``make check-grouper-case``). Unit synthesis of the grouper at the slow corner of revision 0.1.4 gave a worst arrival at the sum registers of 6.568 ns against 7.177 ns before, and at the minimum registers 4.463 ns against 5.576 ns.

@@ -3,7 +3,7 @@ Scheldt-DBF integration
 
 ``dbf`` is the Doppler-division MIMO beamformer of the radar SoC, hardened in IHP SG13G2 for 115.2 MHz. It is a hard block of 3,807.84 × 2,986.20 µm that holds its own supply ring and grid, four instances of the hardened lane ``dbf_lane`` and their 20 SRAMs. You place it as one macro, connect its ports, clocks, resets, scan and supply, and time it with the views below. What the ports do is specified in ``doc/interface.rst``, and the arithmetic, clocking and floorplan in ``doc/spec.rst``.
 
-Both levels give SIGNOFF PASS from one uninterrupted ``make signoff`` in a fresh clone of commit 50bf00d with an empty build folder (``runs/2026-12-21-clean-signoff.rst``). The project's own checks pass as well, flat timing among them. The figures below come from that run.
+This is release 1.1. Both levels give SIGNOFF PASS under the kit's cell Liberty (revision 0.1.4) from one uninterrupted ``make signoff`` in a fresh clone of commit c971f96 with an empty build folder (``runs/2026-12-21-release-1.1-signoff.rst``). The project's own checks pass as well, flat timing among them. The figures below come from that run.
 
 Views
 -----
@@ -46,7 +46,7 @@ Build the layouts with ``make layouts``, then run ``make views``. It writes ever
 
 The corners are those of the cell Liberty: slow (1.08 V, 125 °C), typical (1.20 V, 25 °C) and fast (1.32 V, −40 °C). The kit's SRAM views give their fast corner at −55 °C.
 
-For the chip's timing you can read ``dbf`` as a cell from ``dbf_*.lib``, or flat. For flat timing, read the platform's cell Liberty and the kit's SRAM Liberty, link ``dbf.v`` with ``dbf_lane.v``, read ``dbf_CORNER.spef``, and read ``dbf_lane_CORNER.spef`` once for each instance with ``read_spef -path u_laneN``, as ``scripts/flat_timing.tcl`` does. The SDC files name the register nearest each clock's mean arrival as the reference pin of every port delay (``-reference_pin``), so they apply to these netlists only.
+For the chip's timing you can read ``dbf`` as a cell from ``dbf_*.lib``, or flat. For flat timing, read the kit's cell Liberty (revision 0.1.4, the files that ``signoff/cells.toml`` names) and the kit's SRAM Liberty, link ``dbf.v`` with ``dbf_lane.v``, read ``dbf_CORNER.spef``, and read ``dbf_lane_CORNER.spef`` once for each instance with ``read_spef -path u_laneN``, as ``scripts/flat_timing.tcl`` does. The SDC files name the register nearest each clock's mean arrival as the reference pin of every port delay (``-reference_pin``), so they apply to these netlists only.
 
 The netlists keep the antenna diodes, because the SPEF names their pins, and carry no supply connections. The GDS holds the kit's SRAM layouts and standard cells. Do not replace them when you merge it.
 
@@ -66,30 +66,30 @@ Each port budget counts from the mean arrival of its clock at the block's own re
      - Fast
      - Record
    * - ``clk``, the top's port registers
-     - 5.674 ns
-     - 3.636 ns
-     - 2.535 ns
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - 5.955 ns
+     - 3.814 ns
+     - 2.655 ns
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - ``clk_csr``, the top's port registers
-     - 5.682 ns
-     - 3.619 ns
-     - 2.525 ns
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - 5.951 ns
+     - 3.797 ns
+     - 2.655 ns
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - ``clk``, the lanes' registers inside ``dbf``
-     - 5.676 to 5.756 ns
+     - 5.933 to 5.987 ns
      - not measured
-     - 2.519 to 2.569 ns
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - 2.623 to 2.663 ns
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - ``clk``, a lane alone from its own clock pin
-     - 3.208 ns
-     - 2.054 ns
-     - 1.417 ns
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - 3.261 ns
+     - 2.095 ns
+     - 1.450 ns
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - port-register skew, the top's ``clk`` ports
-     - 0.453 ns (limit 0.5)
-     - 0.296 ns
-     - 0.220 ns
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - 0.364 ns (limit 0.5)
+     - 0.221 ns
+     - 0.140 ns
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
 
 Resets
 ------
@@ -183,14 +183,14 @@ The block is fully scanned. In functional operation ``scan_mode`` and ``scan_en`
      - the top's ``clk`` registers, then chain *k* of lanes 0 to 3 in turn; the ``clk_csr`` registers follow a lockup latch on chain 7
      - ``doc/spec.rst``, ``signoff/dbf.toml``
    * - chain length
-     - 2,792 to 2,796 flip-flops
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - 2,792 to 2,797 flip-flops
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - of which in each lane
      - 599 to 600 a chain
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - scan flip-flops in all
-     - 22,342, each on one chain
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - 22,346, each on one chain
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
 
 The shift through every chain of the final netlists was simulated (``make check-scan``). No test patterns come with the block, and its fault coverage is not measured.
 
@@ -199,7 +199,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on TopMetal2. They are straps 6 µm wide across the full width of the block, one of each net every 30 µm, and end on the block's own ring of TopMetal1 and TopMetal2 inside its outline. The top's grid lies on TopMetal1 and TopMetal2, and its TopMetal2 straps join the lanes' TopMetal1 supply pins. Each lane carries its own grid on Metal5 and TopMetal1. The SRAMs' array and periphery supplies are both tied to ``VDD``.
 
-The 3% static IR-drop limit a rail is shared out by the specification as 2.0% inside the lane and 1.0% at the top, which gives the whole 3% to the block and reserves no share for your grid. The measured drops are far below that split. Their sum, 0.099%, leaves 2.90% of the rail for the drop in your grid up to the block's straps, as long as the block stays at its measured figure. The top's figure was computed with every TopMetal2 strap held at the supply along its whole length, so it does not include the drop along your feed to them.
+The 3% static IR-drop limit a rail is shared out by the specification as 2.0% inside the lane and 1.0% at the top, which gives the whole 3% to the block and reserves no share for your grid. The measured drops are far below that split. Their sum, 0.121%, leaves 2.88% of the rail for the drop in your grid up to the block's straps, as long as the block stays at its measured figure. The top's figure was computed with every TopMetal2 strap held at the supply along its whole length, so it does not include the drop along your feed to them.
 
 .. list-table::
    :header-rows: 1
@@ -209,21 +209,21 @@ The 3% static IR-drop limit a rail is shared out by the specification as 2.0% in
      - Limit
      - Record
    * - static IR drop, lane, fed at its TopMetal1 pins
-     - 0.054%
+     - 0.052%
      - 2.0%
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - static IR drop, top, fed at its TopMetal2 straps
-     - 0.043%
+     - 0.069%
      - 1.0%
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - sum of both levels
-     - 0.097%
+     - 0.121%
      - 3.0%
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - power, typical corner, sustained workload
-     - 219.66 mW, of which each lane 48.48 mW
+     - 221.22 mW, of which each lane 48.79 mW
      - none
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
 
 Power at the slow and fast corners is not measured.
 
@@ -237,7 +237,7 @@ The abstract carries no antenna values for its pins, so your antenna check canno
 Cell Liberty
 ------------
 
-The flow and sign-off read the platform's copy of the standard-cell Liberty (``/opt/orfs/flow/platforms/ihp-sg13g2/lib``), and every timing figure in this guide and every view from ``make views`` rests on it. The kit itself ships a later revision (``/opt/pdk/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``).
+Sign-off, synthesis, every flow step, the repair rounds, the views and the own checks read the kit's standard-cell Liberty, revision 0.1.4 (``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at the slow, typical and fast corners. ``signoff/cells.toml`` names the three files once, as sign-off's ``[[corner]]`` entries, and ``flow/common/cells.mk`` and ``scripts/cell_libs.py`` give the same files to everything else. The SRAM views come from the kit as well. Every timing figure in this guide and every view from ``make views`` rests on revision 0.1.4. Time ``dbf`` with the same revision in your chip.
 
 .. list-table::
    :header-rows: 1
@@ -245,14 +245,50 @@ The flow and sign-off read the platform's copy of the standard-cell Liberty (``/
    * - Copy
      - Revision
      - Date in the header
-   * - platform, read by the flow and sign-off
-     - 0.1.3
-     - 13 June 2025
-   * - kit
+   * - kit, read by release 1.1
      - 0.1.4
      - 4 November 2025
+   * - platform (``$FLOW_HOME/platforms/ihp-sg13g2/lib``), read by release 1.0
+     - 0.1.3
+     - 13 June 2025
 
-The two differ in about 5,000 lines of each corner's file. Under the kit's revision the slow corner is slower on the worst paths. The lane's worst setup path, the grouper's receiver sum (``u_grouper.word_magnitude[0]`` to ``u_grouper.sum[62]``), read −0.199 ns where sign-off read +0.119 ns on the first signed-off lane, in the lane alone as well as flat (``runs/2026-12-20-top-signoff.rst``). One timing session of that lane was run with each revision to confirm it: its signed-off layout, sign-off's slow SPEF, the lane's constraints of its sign-off in functional mode and the kit's SRAM Liberty, at the slow corner. It gave +0.119 ns with the platform's copy and −0.199 ns with the kit's, with a total negative slack of −0.624 ns. On the receiver sum the data arrives 0.29 ns later with the kit's revision, spread over every gate of the carry chain. If your sign-off reads revision 0.1.4, expect that path and its neighbours to fail, and time ``dbf`` with the same revision that you use for it.
+The two revisions have the same cells and areas. Their timing tables differ, and under 0.1.4 the slow corner is slower on the worst paths, by about 5% a cell on the lane's worst path. The margins of both releases under each revision are below (slack in ns, slow corner for setup, fast corner for hold, functional mode).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layouts
+     - Revision
+     - Lane setup / hold
+     - Top setup / hold
+     - Flat setup / hold
+     - Record
+   * - release 1.0
+     - 0.1.3
+     - +0.135 / +0.049
+     - +0.134 / +0.055
+     - +0.102 / +0.055
+     - ``runs/2026-12-21-clean-signoff.rst``
+   * - release 1.0
+     - 0.1.4
+     - −0.202 / +0.007
+     - −0.075 / +0.006
+     - −0.202 / +0.006
+     - ``runs/2026-12-21-liberty-0.1.4.rst``
+   * - release 1.1
+     - 0.1.4
+     - +0.192 / +0.051
+     - +0.063 / +0.061
+     - +0.063 / +0.052
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
+   * - release 1.1
+     - 0.1.3
+     - +0.505 / +0.094
+     - +0.170 / +0.119
+     - +0.170 / +0.094
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
+
+Release 1.1 therefore meets timing under either revision. Under 0.1.3 it was timed with sign-off's timing group and flat timing only, the top on lane views written again under 0.1.3, and its views were not written under 0.1.3.
 
 What was not checked
 --------------------
@@ -277,7 +313,7 @@ What was not checked
      - none
    * - capture and fault coverage of scan
      - Only the shift through every chain is simulated.
-     - ``runs/2026-12-21-clean-signoff.rst``
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
    * - power at the slow and fast corners
      - Sign-off reports power at the typical corner alone.
      - both sign-off records
@@ -293,6 +329,9 @@ Nothing stands in ``signoff/pending``. These are met with little margin or are o
    * - Item
      - Figure
      - Record
-   * - slew at the lane's SRAM data inputs, slow corner
-     - 0.588 ns against 0.595 ns, met with little margin
-     - ``runs/2026-12-21-clean-signoff.rst``
+   * - setup at the top's merger slot logic (``u_merger.frame_cycle`` to the east spine's ``out_slot``), slow corner
+     - +0.063 ns, with six hold delay cells on the path; the same family missed by 0.075 ns in release 1.0 under 0.1.4
+     - ``runs/2026-12-21-release-1.1-signoff.rst``
+   * - hold at the fast corner
+     - +0.051 ns in the lane, +0.061 ns at the top
+     - ``runs/2026-12-21-release-1.1-signoff.rst``

@@ -132,3 +132,30 @@ Each row is one run of the flow; its record, where one was written, is beside th
      - 0
      - 0 (main deck), LVS clean
      - 392,785 of the top's own cells; 88.5% of the core with the lanes
+   * - ``2026-12-21-liberty-0.1.4``
+     - both, flat
+     - release 1.0 rebuilt with ``make layouts`` from a5edbb2, timed under cell Liberty 0.1.4 (sign-off's timing group, views written again, flat timing); no design change
+     - lane −0.202, top −0.075, flat −0.202 (sign-off, own)
+     - flat −1.648
+     - +0.007 lane, +0.006 top and flat, fast
+     - not run
+     - not run
+     - as release 1.0
+   * - ``2026-12-21-release-1.1-signoff``
+     - ``dbf_lane``
+     - one uninterrupted ``make signoff`` from a fresh clone of c971f96 under cell Liberty 0.1.4: GDS, three repair rounds, whole sign-off SIGNOFF PASS, and ``--release`` SIGNOFF PASS
+     - +0.192 (sign-off)
+     - 0
+     - +0.051 fast, +0.265 slow (sign-off)
+     - 0
+     - 0 (main deck), LVS clean
+     - 789,351 (64.0%)
+   * - ``2026-12-21-release-1.1-signoff``
+     - ``dbf``
+     - the same ``make signoff``: GDS on the lane's views of that run, two repair rounds and the scripted change after routing, whole sign-off SIGNOFF PASS, and ``--release`` SIGNOFF PASS; every own check PASS
+     - +0.063 (sign-off)
+     - 0
+     - +0.061 fast, +0.384 slow (sign-off); +0.052 fast flat
+     - 0
+     - 0 (main deck), LVS clean
+     - 395,430 of the top's own cells; 88.5% of the core with the lanes
