@@ -207,7 +207,21 @@ The top's flow started at 00:20 on the lane's views of this run, at 8 threads:
      -
      - 24 of 24, 99.9% / 99.6%, 28 of 30 and 18 of 20
 
-The five worst setup paths of the top all start in the merger's slot logic (``u_merger.frame_cycle``, +0.063 to +0.295 ns) or the distributor's count (+0.230 ns). The merger's class is the one that failed under 0.1.4 in release 1.0. It passes here with 0.063 ns, less than release 1.0 had under 0.1.3, and was not restructured.
+The five worst setup paths of the top all start in the merger's slot logic (``u_merger.frame_cycle``, +0.063 to +0.295 ns) or the distributor's count (+0.230 ns). The merger's class is the one that failed under 0.1.4 in release 1.0. It passes here with 0.063 ns, less than release 1.0 had under 0.1.3, and was not restructured. Its logic is short. Six hold delay cells make up 3.96 ns of it:
+
+.. code-block:: text
+
+   6.4580 v u_merger.frame_cycle[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_1)
+   7.2202 v hold10438/X (sg13g2_dlygate4sd3_1)
+   7.9405 ^ hold10439/X (sg13g2_dlygate4sd3_1)
+  10.9388 v hold12410/X (sg13g2_dlygate4sd3_1)
+  11.5679 v hold10446/X (sg13g2_dlygate4sd3_1)
+  12.2269 v hold12411/X (sg13g2_dlygate4sd3_1)
+  13.0356 v hold10447/X (sg13g2_dlygate4sd3_1)
+  14.7201 ^ g_spine[3].u_east.out_slot$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
+   0.0626   slack (MET)
+
+An OpenROAD session on the final top with sign-off's fast SPEF, the lanes' fast views and the top's constraints in func mode (5% derates) found every hold path through those six cells 0.456 to 1.291 ns positive. Of the top's 2,351 delay cells, 675 sit where the worst hold slack through them is 0.6 ns or more, 1,477 at 0.3 to 0.6 ns, 199 at 0.1 to 0.3 ns and none below 0.1 ns. The cells are left from hold repair against earlier clock arrivals, which the repair rounds' chain trims moved, so the top carries setup cost for hold that it no longer needs. Taking surplus delay cells off after routing would be the fix at the cause; it was not tried in this release.
 
 The top's mutants found one new survivor, number 27: bit 8 of the grouper's upper sum stuck at 1 when the lower part gives no carry (README, Surviving mutants).
 
