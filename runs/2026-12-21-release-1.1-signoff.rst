@@ -221,7 +221,7 @@ The five worst setup paths of the top all start in the merger's slot logic (``u_
   14.7201 ^ g_spine[3].u_east.out_slot$_DFF_PN0_/D (sg13g2_sdfrbpq_1)
    0.0626   slack (MET)
 
-An OpenROAD session on the final top with sign-off's fast SPEF, the lanes' fast views and the top's constraints in func mode (5% derates) found every hold path through those six cells 0.456 to 1.291 ns positive. Of the top's 2,351 delay cells, 675 sit where the worst hold slack through them is 0.6 ns or more, 1,477 at 0.3 to 0.6 ns, 199 at 0.1 to 0.3 ns and none below 0.1 ns. The cells are left from hold repair against earlier clock arrivals, which the repair rounds' chain trims moved, so the top carries setup cost for hold that it no longer needs. Taking surplus delay cells off after routing would be the fix at the cause; it was not tried in this release.
+An OpenROAD session on the final top with sign-off's fast SPEF, the lanes' fast views and the top's constraints in func mode (5% derates) found every hold path through those six cells 0.456 to 1.291 ns positive. Of the top's 2,351 delay cells, 675 sit where the worst hold slack through them is 0.6 ns or more, 1,477 at 0.3 to 0.6 ns, 199 at 0.1 to 0.3 ns and none below 0.1 ns. The top therefore carries setup cost for hold that the final layout does not need. Why hold repair put the cells there was not traced; the tree step repaired hold on placement estimates and on clock chains that the repair rounds trimmed afterwards. Taking surplus delay cells off after routing would be the fix at the cause; it was not tried in this release.
 
 The top's mutants found one new survivor, number 27: bit 8 of the grouper's upper sum stuck at 1 when the lower part gives no carry (README, Surviving mutants).
 

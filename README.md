@@ -83,7 +83,7 @@ No test catches these mutants of the release 1.1 sign-off runs. Top 27 can be se
 
 ## Open items
 
-- **The top's merger class has thin setup margin and was not restructured.** Under 0.1.4 release 1.0's top failed on `u_merger.g_fifo[3].u_fifo.count` to `u_merger.pc_tdata` (−0.075 ns), and release 1.1's worst path is of the same family, `u_merger.frame_cycle[0]` to `g_spine[3].u_east.out_slot`, at +0.063 ns. Its logic is short, but six hold delay cells (`sg13g2_dlygate4sd3_1`, 3.96 ns in all at the slow corner) sit on it, and the east spine's register is clocked 0.22 ns after the merger's through a long clock wire. On the final layout at the fast corner every hold path through those six cells has 0.46 to 1.29 ns of slack, and of the top's 2,351 delay cells 675 sit where the worst hold slack is 0.6 ns or more and none where it is below 0.1 ns (an OpenROAD session on sign-off's fast SPEF, with the lanes' fast views). The cells are left from hold repair on earlier clock arrivals, which the repair rounds' chain trims then moved. Taking surplus delay cells off after routing would be the fix at the cause; it was not tried in this release (`runs/2026-12-21-release-1.1-signoff.rst`).
+- **The top's merger class has thin setup margin and was not restructured.** Under 0.1.4 release 1.0's top failed on `u_merger.g_fifo[3].u_fifo.count` to `u_merger.pc_tdata` (−0.075 ns), and release 1.1's worst path is of the same family, `u_merger.frame_cycle[0]` to `g_spine[3].u_east.out_slot`, at +0.063 ns. Its logic is short, but six hold delay cells (`sg13g2_dlygate4sd3_1`, 3.96 ns in all at the slow corner) sit on it, and the east spine's register is clocked 0.22 ns after the merger's through a long clock wire. On the final layout at the fast corner every hold path through those six cells has 0.46 to 1.29 ns of slack, and of the top's 2,351 delay cells 675 sit where the worst hold slack is 0.6 ns or more and none where it is below 0.1 ns (an OpenROAD session on sign-off's fast SPEF, with the lanes' fast views). Why hold repair put them there was not traced; the tree step repaired hold on placement estimates and on clock chains that the repair rounds trimmed afterwards. Taking surplus delay cells off after routing would be the fix at the cause; it was not tried in this release (`runs/2026-12-21-release-1.1-signoff.rst`).
 - **The compensator's multiply leads the lane:** `u_compensator.sample_q` to `product_qc_7` read −0.15 ns on the flow's global-route estimate and +0.192 ns at sign-off, after the repair rounds. It is a 16 × 16 multiply in one stage; it was not restructured.
 - **Hold at the fast corner** is +0.051 ns in the lane and +0.061 ns at the top, with 2,701 and 2,114 hold delay cells after the tree steps (release 1.0: 1,900 and 1,770). Under 0.1.4 release 1.0's layouts fell to +0.007 and +0.006 ns (`runs/2026-12-21-liberty-0.1.4.rst`).
 - **Output load budget for hold:** the lane's outputs are loaded with 0.5 pF for minimum delays too, so the lane's output hold budget is judged at a later switching time than a short top wire gives (review finding C8); flat timing judges the real wires.
