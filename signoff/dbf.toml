@@ -12,6 +12,7 @@ related_clocks = [["clk", "clk_csr"]]
 lane = "build/dbf_lane/views"
 top = "build/dbf/results/ihp-sg13g2/dbf/eco"
 top_synth = "build/dbf/results/ihp-sg13g2/dbf/base"
+sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"
 
 # DRC's extra rules
 # A release over 10,000 cells leaves the kit's extra rules out; on the first
@@ -41,12 +42,18 @@ lef = "$lane/dbf_lane.lef"
 gds = "$lane/6_final.gds"
 lib = { slow = "$lane/dbf_lane_slow.lib", typical = "$lane/dbf_lane_typ.lib", fast = "$lane/dbf_lane_fast.lib" }
 
-# The SRAMs inside each lane
+# The SRAMs inside each lane, by the kit's own views as in the lane
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+lef = "$sram/lef/RM_IHPSG13_1P_512x64_c2_bm_bist.lef"
+gds = "$sram/gds/RM_IHPSG13_1P_512x64_c2_bm_bist.gds"
+lib = { slow = "$sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$sram/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+lef = "$sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef"
+gds = "$sram/gds/RM_IHPSG13_2P_256x32_c2_bm_bist.gds"
+lib = { slow = "$sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib", typical = "$sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib", fast = "$sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_fast_1p32V_m55C.lib" }
 
 # Scan ports, which the specification gives no budget
 # The tester gets a fifth of the clock period each way, as in the SDC.
