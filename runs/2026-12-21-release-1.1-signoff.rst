@@ -269,6 +269,18 @@ End of the run
    make signoff: views: PASS, every view in build/views
    make signoff exit 0 after 8222 s
 
+The top's sign-off with the kit's SRAM views
+--------------------------------------------
+
+``signoff/dbf.toml`` of c971f96 named the two SRAM types without views, so the top's sign-off read the platform's copies of their Liberty, while the lane's and the flow read the kit's. Commit ba6f47c gives the top the kit's SRAM views as well. The top's sign-off and its release run were repeated on the same databases with that file, from 01:49 to 02:01 and from 02:02 to 02:14:
+
+.. code-block:: text
+
+   SIGNOFF PASS dbf: 30 passed; not applicable: frozen, rebuilt, faults, record
+   SIGNOFF PASS dbf: 31 passed; not applicable: frozen, rebuilt, faults    (--release)
+
+Every figure of ``report.json`` equals that of the first top sign-off except the RTL simulation's time, and ``record`` left ``runs/signoff.csv`` unchanged. No path of the top is timed through an SRAM, and the flow does not read this file, so a ``make signoff`` of ba6f47c builds the same layouts.
+
 The same layouts under revision 0.1.3
 -------------------------------------
 

@@ -6,10 +6,10 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-**Release 1.1** is signed off under the kit's cell Liberty, revision 0.1.4. Its flow, constraints, RTL and benches are those of commit c971f96 ("Lane: restructure the grouper's receiver sum and buffer every cube SRAM input in the strip before repair"); the commits since add the grouper's proof to CI and documents. Every figure below comes from one uninterrupted `make signoff` in a fresh clone of c971f96 with an empty build folder and the locked limits beside it, which ended with exit status 0 and every line PASS (`runs/2026-12-21-release-1.1-signoff.rst`). It ran from 23:08 to 01:25 (8,222 s) on 15 cores that it shared until about 01:05 with a rebuild of release 1.0 at lower priority, so its time on an idle machine is not known. The sign-off command is `signoff` 1.6d.
+**Release 1.1** is signed off under the kit's cell Liberty, revision 0.1.4. Its flow, constraints, RTL and benches are those of commit c971f96 ("Lane: restructure the grouper's receiver sum and buffer every cube SRAM input in the strip before repair"); the commits since add the grouper's proof to CI, give the top's sign-off the kit's SRAM views (ba6f47c, with the top's sign-off repeated on the same databases) and change documents. Every figure below comes from one uninterrupted `make signoff` in a fresh clone of c971f96 with an empty build folder and the locked limits beside it, which ended with exit status 0 and every line PASS (`runs/2026-12-21-release-1.1-signoff.rst`). It ran from 23:08 to 01:25 (8,222 s) on 15 cores that it shared until about 01:05 with a rebuild of release 1.0 at lower priority, so its time on an idle machine is not known. The sign-off command is `signoff` 1.6d.
 
 - **`dbf_lane`: SIGNOFF PASS**, 29 checks passed (the lock check among them); `signoff run signoff/dbf_lane.toml --release` on the same databases: SIGNOFF PASS, 30 passed.
-- **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views; `signoff run signoff/dbf.toml --release`: SIGNOFF PASS, 31 passed (its record check compared the figures with `runs/signoff.csv`).
+- **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views; `signoff run signoff/dbf.toml --release`: SIGNOFF PASS, 31 passed (its record check compared the figures with `runs/signoff.csv`). The top's sign-off and release run were repeated on the same databases once `signoff/dbf.toml` gave the top the kit's SRAM views too (commit ba6f47c): SIGNOFF PASS with 30 and, at `--release`, 31 passed, every figure the same.
 - **Own checks: PASS**: four-state reset, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.063 ns, hold +0.052 ns fast), targets, and scan shift (lane 8 chains of 599 to 600, top 8 chains of 2,792 to 2,797 through all four lanes). `make views` wrote every view of both levels from revision 0.1.4 (`views: PASS`).
 - **Cell Liberty:** sign-off, synthesis, every flow step, the repair rounds, the views and the own checks read the kit's files (`$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib`), named once in `signoff/cells.toml`. The SRAM views come from the kit as before. Release 1.0's layouts missed setup under 0.1.4 by 0.202 ns in the lane and 0.075 ns at the top (`runs/2026-12-21-liberty-0.1.4.rst`). Release 1.1's layouts timed with the platform's copy (0.1.3) pass too: lane setup +0.505 ns and hold +0.094 ns, top +0.170 ns and +0.119 ns, flat +0.170 ns and +0.094 ns, all in sign-off's timing group or flat timing (`runs/2026-12-21-release-1.1-signoff.rst`).
 - **What changed for 1.1:** the grouper's receiver sum, the lane's worst path in every earlier run, restarts on a flag decoded one stage early, adds its upper bits for both carries and selects, and compares in three 7-bit groups; the result and every cycle are unchanged, proved by k-induction against release 1.0's form (`make check-grouper`). Each of the 304 cube SRAM inputs gets its own buffer in the strip after global placement, so that the worst cube SRAM input slew fell from 0.588 to 0.113 ns (limit 0.595 ns). The change was reviewed against the requirements alone (`doc/design_review.rst`, V1 to V6, all fixed before the run).
@@ -54,7 +54,7 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 You need the installed tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `/opt/orfs/flow` with OpenROAD and Yosys, the IHP SG13G2 kit at `/opt/pdk`, Verilator 5, Icarus Verilog and Python 3.11. Make `build/` a link to a folder with room (about 20 GB) before the long runs. Every flow stage is redone when the content of its inputs changes, not their dates.
 
-The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. The function checks run beside the flow, and the lane's own floorplan, scan and early checks run beside the top's flow, which needs only the placed lane's views. The two global placements, which cannot overlap, are most of its time: 11 minutes for the lane and 8 for the top at 4 threads, measured in a fresh clone of this change on a machine that ran the sign-off flow at the same time. It also proves the grouper against its release 1.0 form and refuses a broken copy (`make check-grouper`, `make check-grouper-case`, a few seconds each). `.ci/run` passed in a fresh clone of release 1.0 with an empty HOME, on an otherwise idle machine, in 24.7 minutes (1,484 s; aim 20). On release 1.1 (commit 94157db, a fresh clone, empty HOME) it passed in 14.7 minutes (880 s), at low priority beside the release runs and timing sessions of that release. Views of the lane written from its floorplan would let the top start at once, but the top's timing-driven placement stopped on them (RSZ-2008), so CI keeps the placed lane's views.
+The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. The function checks run beside the flow, and the lane's own floorplan, scan and early checks run beside the top's flow, which needs only the placed lane's views. The two global placements, which cannot overlap, are most of its time: 11 minutes for the lane and 8 for the top at 4 threads, measured in a fresh clone of this change on a machine that ran the sign-off flow at the same time. It also proves the grouper against its release 1.0 form and refuses a broken copy (`make check-grouper`, `make check-grouper-case`, a few seconds each). `.ci/run` passed in a fresh clone of release 1.0 with an empty HOME, on an otherwise idle machine, in 24.7 minutes (1,484 s; aim 20). On release 1.1 it passed in fresh clones with an empty HOME: at commit 94157db in 880 s at low priority beside the release runs, and at commit 9a8be91 in 749 s (12.5 minutes), on an idle machine for its first nine minutes and beside a top sign-off run after that. Views of the lane written from its floorplan would let the top start at once, but the top's timing-driven placement stopped on them (RSZ-2008), so CI keeps the placed lane's views.
 
 | Command | What it does |
 |---|---|
