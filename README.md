@@ -11,7 +11,7 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 - **`dbf_lane`: SIGNOFF PASS**, 29 checks passed (the lock check among them); `signoff run signoff/dbf_lane.toml --release` on the same databases: SIGNOFF PASS, 30 passed.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views; `signoff run signoff/dbf.toml --release`: SIGNOFF PASS, 31 passed (its record check compared the figures with `runs/signoff.csv`). The top's sign-off and release run were repeated on the same databases once `signoff/dbf.toml` gave the top the kit's SRAM views too (commit ba6f47c): SIGNOFF PASS with 30 and, at `--release`, 31 passed, every figure the same.
 - **Own checks: PASS**: four-state reset, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.063 ns, hold +0.052 ns fast), targets, and scan shift (lane 8 chains of 599 to 600, top 8 chains of 2,792 to 2,797 through all four lanes). `make views` wrote every view of both levels from revision 0.1.4 (`views: PASS`).
-- **Cell Liberty:** sign-off, synthesis, every flow step, the repair rounds, the views and the own checks read the kit's files (`$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib`), named once in `signoff/cells.toml`. The SRAM views come from the kit as before. Release 1.0's layouts missed setup under 0.1.4 by 0.202 ns in the lane and 0.075 ns at the top (`runs/2026-12-21-liberty-0.1.4.rst`). Release 1.1's layouts timed with the platform's copy (0.1.3) pass too: lane setup +0.505 ns and hold +0.094 ns, top +0.170 ns and +0.119 ns, flat +0.170 ns and +0.094 ns, all in sign-off's timing group or flat timing (`runs/2026-12-21-release-1.1-signoff.rst`).
+- **Cell Liberty:** sign-off, synthesis, every flow step, the repair rounds, the views and the own checks read the kit's files (`$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib`), named once in `signoff/cells.toml`. The SRAM views come from the kit at both levels (the top's sign-off read the platform's copies until ba6f47c; no top path passes an SRAM). Release 1.0's layouts missed setup under 0.1.4 by 0.202 ns in the lane and 0.075 ns at the top (`runs/2026-12-21-liberty-0.1.4.rst`). Release 1.1's layouts timed with the platform's copy (0.1.3) pass too: lane setup +0.505 ns and hold +0.094 ns, top +0.170 ns and +0.119 ns, flat +0.170 ns and +0.094 ns, all in sign-off's timing group or flat timing (`runs/2026-12-21-release-1.1-signoff.rst`).
 - **What changed for 1.1:** the grouper's receiver sum, the lane's worst path in every earlier run, restarts on a flag decoded one stage early, adds its upper bits for both carries and selects, and compares in three 7-bit groups; the result and every cycle are unchanged, proved by k-induction against release 1.0's form (`make check-grouper`). Each of the 304 cube SRAM inputs gets its own buffer in the strip after global placement, so that the worst cube SRAM input slew fell from 0.588 to 0.113 ns (limit 0.595 ns). The change was reviewed against the requirements alone (`doc/design_review.rst`, V1 to V6, all fixed before the run).
 - **Release 1.0** is commit 0198746 ("Release 1.0"), signed off on the platform's copy of the cell Liberty (revision 0.1.3): both levels SIGNOFF PASS at `--release` on the databases of an uninterrupted `make signoff` of 50bf00d (`runs/2026-12-21-clean-signoff.rst`). To rebuild it, check out 0198746 in a fresh clone with the locked limits beside it and run `make signoff`, then `signoff run signoff/dbf_lane.toml --release` and `signoff run signoff/dbf.toml --release`.
 - DRC ran the kit's main deck at both levels; its extra rules were left out, as `signoff` does at a release over 10,000 cells.
