@@ -281,6 +281,11 @@ The top's sign-off with the kit's SRAM views
 
 Every figure of ``report.json`` equals that of the first top sign-off except the RTL simulation's time, and ``record`` left ``runs/signoff.csv`` unchanged. No path of the top is timed through an SRAM, and the flow does not read this file, so a ``make signoff`` of ba6f47c builds the same layouts.
 
+A second run of the lane
+------------------------
+
+``make signoff`` was started again at 02:15 in a fresh clone of commit 7c0ee7e with an empty build folder, this time on an otherwise idle machine. By 03:52 its lane had been built (views at 03:38) and signed off: ``SIGNOFF PASS dbf_lane: 29 passed``, every figure of ``report.json`` equal to the run above except the RTL simulation's time, and ``record`` left ``runs/signoff.csv`` unchanged. Its global route read the same −0.152 ns. The lane therefore repeats exactly at 8 threads under 0.1.4 as well. The top's part of that run was still going when these results were written down, so the run's whole time and its top are not recorded. On the idle machine the lane took 83 minutes to its views against 72 minutes in the shared run above, so sharing the machine did not lengthen the first run.
+
 The same layouts under revision 0.1.3
 -------------------------------------
 
