@@ -6,7 +6,7 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-**Release 1.1** is signed off under the kit's cell Liberty, revision 0.1.4. Its flow, constraints, RTL and benches are those of commit c971f96 ("Lane: restructure the grouper's receiver sum and buffer every cube SRAM input in the strip before repair"); the commits since add the grouper's proof to CI, give the top's sign-off the kit's SRAM views (ba6f47c, with the top's sign-off repeated on the same databases) and change documents. Every figure below comes from one uninterrupted `make signoff` in a fresh clone of c971f96 with an empty build folder and the locked limits beside it, which ended with exit status 0 and every line PASS (`runs/2026-12-21-release-1.1-signoff.rst`). It ran from 23:08 to 01:25 (8,222 s, 2 h 17 min) on 15 cores that it shared until about 01:05 with a rebuild of release 1.0 at lower priority. The sign-off command is `signoff` 1.6d.
+**Release 1.1** is signed off under the kit's cell Liberty, revision 0.1.4. Its flow, constraints, RTL and benches are those of commit c971f96 ("Lane: restructure the grouper's receiver sum and buffer every cube SRAM input in the strip before repair"); the commits since add the grouper's proof to CI, give the top's sign-off the kit's SRAM views (ba6f47c, with the top's sign-off repeated on the same databases) and change documents. Every figure below comes from one uninterrupted `make signoff` in a fresh clone of c971f96 with an empty build folder and the locked limits beside it, which ended with exit status 0 and every line PASS (`runs/2026-12-21-release-1.1-signoff.rst`). It ran from 23:08 to 01:25 (8,222 s, 2 h 17 min) on 15 cores that it shared until about 01:05 with a rebuild of release 1.0 at lower priority. A second `make signoff` of commit 7c0ee7e on an otherwise idle machine reproduced the lane exactly (every sign-off figure; views after 83 minutes against 72 in the shared run); its top had not finished when these figures were written, so the whole run's time on an idle machine is not known. The sign-off command is `signoff` 1.6d.
 
 - **`dbf_lane`: SIGNOFF PASS**, 29 checks passed (the lock check among them); `signoff run signoff/dbf_lane.toml --release` on the same databases: SIGNOFF PASS, 30 passed.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views; `signoff run signoff/dbf.toml --release`: SIGNOFF PASS, 31 passed (its record check compared the figures with `runs/signoff.csv`). The top's sign-off and release run were repeated on the same databases once `signoff/dbf.toml` gave the top the kit's SRAM views too (commit ba6f47c): SIGNOFF PASS with 30 and, at `--release`, 31 passed, every figure the same.
