@@ -96,7 +96,7 @@ signoff:
 	  echo "make signoff: $$level: $${verdict:-no verdict, see $(SIGNOFF_LOGS)/signoff_$$level.log}"; \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) status=1 ;; esac; \
 	done; \
-	for check in check-reset-x check-flat-timing check-targets check-scan; do \
+	for check in check-reset-x check-bridge-reset check-bridge-publish check-flat-timing check-targets check-scan; do \
 	  line=$$(grep -h "^  $$check " $(SIGNOFF_LOGS)/own_checks.log 2>/dev/null | tail -1 | sed 's/^ *//'); \
 	  echo "make signoff: own check $${line:-$$check did not run}"; \
 	  case "$$line" in *PASS) ;; *) status=1 ;; esac; \
@@ -108,7 +108,8 @@ signoff:
 
 # Continuous integration
 # The function checks and the flow share no files, so they run side by side.
-ci: model-test check-lane-function check-grouper check-grouper-case
+ci: model-test check-lane-function check-grouper check-grouper-case check-bridge-reset check-bridge-reset-case check-bridge-publish \
+  check-bridge-publish-case
 	$(MAKE) --no-print-directory --output-sync=target -j 2 check-function ci-flow
 
 clean:

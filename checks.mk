@@ -8,11 +8,28 @@ CHECK_LANE_LAYOUT ?= build/dbf_lane/results/ihp-sg13g2/dbf_lane/repair3
 CHECK_TOP_LAYOUT ?= build/dbf/results/ihp-sg13g2/dbf/setup
 
 .PHONY: own-checks own-checks-cases check-reset-x check-flat-timing check-targets check-scan \
-  check-reset-x-case check-flat-timing-case check-targets-case check-scan-own check-scan-case
+  check-bridge-reset check-reset-x-case check-flat-timing-case check-targets-case check-scan-own check-scan-case \
+  check-bridge-reset-case check-bridge-publish check-bridge-publish-case
 
 # Four-state outputs after reset, on the RTL of both levels
 check-reset-x:
 	$(PYTHON) scripts/check_reset_x.py --work $(CHECKS_WORK)/reset_x
+
+# Registers without reset in the register bridge that sample a reset register, on the RTL
+check-bridge-reset:
+	$(PYTHON) scripts/check_bridge_reset.py --work $(CHECKS_WORK)/bridge_reset
+
+# Each half of the bridge never loads its request or response at an edge where its toggle
+# flips, by k-induction
+BRIDGE_PROOF = tests/formal/bridge
+bridge_proof = mkdir -p $(2) && for half in csr sequencer; do \
+	  sed 's\#^dbf_\(.*\)\.sv\#$(abspath $(1))/dbf_\1.sv\#; s\#^\([a-z_]*_publish\.sv\)\#$(abspath $(BRIDGE_PROOF))/\1\#' \
+	    $(BRIDGE_PROOF)/$${half}_publish.sby > $(2)/$${half}_publish.sby && \
+	  (cd $(2) && sby -f $${half}_publish.sby) || exit 1; \
+	done
+BRIDGE_RTL ?= rtl
+check-bridge-publish:
+	$(call bridge_proof,$(BRIDGE_RTL),$(CHECKS_WORK)/bridge_publish)
 
 # Flat timing of the top and four lanes, both corners and modes
 check-flat-timing:
@@ -33,7 +50,7 @@ check-scan:
 # Run every check, then report each one
 own-checks:
 	@status=0; summary=""; \
-	for target in check-reset-x check-flat-timing check-targets check-scan; do \
+	for target in check-reset-x check-bridge-reset check-bridge-publish check-flat-timing check-targets check-scan; do \
 	  if $(MAKE) --no-print-directory $$target; then \
 	    summary="$$summary\n  $$target PASS"; \
 	  else \
@@ -62,6 +79,20 @@ check-reset-x-case:
 	  $(PYTHON) scripts/check_reset_x.py --level dbf_lane --patch tests/cases/checks/reset_x_in_free.patch \
 	  --work $(CHECKS_WORK)/reset_x_case,in_free +[01x]+ +FAIL)
 
+# A request toggle that flips at the edge where its request loads
+check-bridge-reset-case:
+	$(call expect_failure,check-bridge-reset-case,\
+	  $(PYTHON) scripts/check_bridge_reset.py --patch tests/cases/checks/bridge_reset_same_edge.patch \
+	  --work $(CHECKS_WORK)/bridge_reset_case,u_csr.u_side.toggle .* beyond its reason  FAIL)
+
+# A response that loads at the edge where the acknowledge toggle flips
+check-bridge-publish-case:
+	@rm -rf $(CHECKS_WORK)/bridge_publish_case && mkdir -p $(CHECKS_WORK)/bridge_publish_case
+	cp -r rtl $(CHECKS_WORK)/bridge_publish_case/rtl
+	patch -p1 -d $(CHECKS_WORK)/bridge_publish_case -i $(abspath tests/cases/checks/bridge_response_at_flip.patch)
+	$(call expect_failure,check-bridge-publish-case,\
+	  $(call bridge_proof,$(CHECKS_WORK)/bridge_publish_case/rtl,$(CHECKS_WORK)/bridge_publish_case/proof),sequencer_publish.*DONE .FAIL)
+
 # Top constraints that leave no time for the lane crossings
 check-flat-timing-case:
 	$(call expect_failure,check-flat-timing-case,\
@@ -87,7 +118,8 @@ check-scan-case:
 	  --work $(CHECKS_WORK)/scan_case,chain 5: .* FAIL)
 
 # Every bad input, and the own scan netlist
-own-checks-cases: check-reset-x-case check-flat-timing-case check-targets-case check-scan-own check-scan-case
+own-checks-cases: check-reset-x-case check-bridge-reset-case check-bridge-publish-case check-flat-timing-case check-targets-case check-scan-own \
+  check-scan-case
 
 # Grouper against its release 1.0 form, by k-induction
 GROUPER_PROOF = tests/formal/grouper

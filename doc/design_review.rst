@@ -557,3 +557,28 @@ Commit 607b5be adds a scripted stage after ``skew`` (``flow/dbf/setup_eco.tcl`` 
      - low
      - Open. Size only the paths through removed cells.
      - the stage's log (nets routed again) and sign-off's DRC and timing
+
+Review of the register bridge's reset change
+--------------------------------------------
+
+The change answers SLVERR, with no effect, every access that the port took before the ``clk_csr`` half saw ``rst_n`` and that the ``clk`` half had not carried out, flips each bridge toggle an edge after the registers that go with it load, and times ``scan_en`` in the shift mode. It was reviewed against the requirements alone, with the diff of ``rtl/``, ``constraints/`` and the three documents, and the structural check of the bridge. The review ran RTL simulations of ``dbf_csr`` and ``dbf_sequencer`` with Icarus Verilog: directed cases of both resets, 24 random runs with ``rst_n`` at any phase (600 writes and 600 reads each, up to 547 resets a run, with a scoreboard), and a sweep of a ``CONTROL`` write against ``rst_csr_n``, ``rst_n`` or both at 1 ns steps. It found no lost, doubled, invented or wrongly answered access in them. It did not time the shift mode, did not run the project's testbench, and could not show a reset inside a setup window, which RTL simulation does not model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - The structural check lets the request and response registers sample any register of their half, so a sequencer whose response loads at the edge where the acknowledge toggle flips (``tests/cases/checks/bridge_response_at_flip.patch``) passed it, and passed the reviewer's simulation as well.
+     - medium
+     - Fixed. A k-induction proof of each half (``tests/formal/bridge``, ``make check-bridge-publish``) shows that the request or response never loads at an edge where the toggle flips while the partner looks. The patched sequencer fails it.
+     - ``make check-bridge-publish``, ``make check-bridge-publish-case``
+   * - B2
+     - An access taken at the ``clk_csr`` edge at which that half sees ``rst_n`` (the readies were registered high an edge earlier) is answered SLVERR, while the ``Resets`` table covered only accesses taken before that edge.
+     - low
+     - Fixed in ``doc/interface.rst``: the row now covers accesses taken up to that edge, at which every ready falls.
+     - no bench run aims at that edge; the review's simulation showed the SLVERR answer

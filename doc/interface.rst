@@ -193,7 +193,7 @@ The AXI4-Lite port has a 12-bit byte address and 32-bit data. Accesses must be w
      - ``STATUS``
      - read
      - ``0x2``
-     - bit 0 ``BUSY``: a range bin is being received, a lane holds a range bin, or a word is on its way to the port; bit 1 ``DROPPING``: the distributor is synchronizing or dropping, as it is after reset
+     - bit 0 ``BUSY``: a range bin is being received, a lane holds a range bin, or a word is on its way to the port or waits there for ``pc_tready`` (a beat that is dropped while synchronizing or dropping counts as received while it passes the distributor); bit 1 ``DROPPING``: the distributor is synchronizing or dropping, as it is after reset
    * - ``0x00C``
      - ``ERRORS``
      - read, write 1 to clear
@@ -215,7 +215,7 @@ The AXI4-Lite port has a 12-bit byte address and 32-bit data. Accesses must be w
      - 0
      - entry 0 to 113 of lane 0 to 3 (below)
 
-Any other address, a write to ``ID``, ``STATUS`` or ``FRAMES``, and an access to lane entry 114 to 127 is answered SLVERR, has no effect and reads as 0. A write to ``ERRORS`` clears the bits that are 1 in the data. A flag that is set and cleared in the same cycle stays set. A count that increments in the cycle in which ``DROPPED`` is written is lost.
+Any other address, a write to ``ID``, ``STATUS`` or ``FRAMES``, and an access to lane entry 114 to 127 is answered SLVERR, has no effect and reads as 0. A read answered SLVERR returns 0. Unused bits of every register and table entry read as 0. A write to ``ERRORS`` clears the bits that are 1 in the data. A flag that is set and cleared in the same cycle stays set. A count that increments in the cycle in which ``DROPPED`` is written is lost.
 
 Lane tables
 ~~~~~~~~~~~
@@ -244,7 +244,7 @@ Lane tables
      - [4:0]
      - right shift of the power before saturation
 
-Unused bits read as 0. A table write is carried out only while ``CONTROL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0; otherwise it is answered SLVERR and has no effect, so that a range bin is always processed with one set of tables. Table reads are carried out at any time and return the entry's present value.
+A table write is carried out only while ``CONTROL.ENABLE`` is 0 and ``STATUS.BUSY`` is 0; otherwise it is answered SLVERR and has no effect, so that a range bin is always processed with one set of tables. Table reads are carried out at any time and return the entry's present value.
 
 Resets
 ------
@@ -259,15 +259,15 @@ Resets
    * - ``rst_n`` alone
      - ``cube_tready`` and ``pc_tvalid`` are low from the assertion until two cycles after the release. Range bins and words under way are lost. Tables, ``CONTROL`` and the counters return to 0, so you must load the tables and set ``ENABLE`` again. The distributor synchronizes on the next start of frame. While the ``clk`` domain is in reset, as seen through a two-flop synchronizer in ``clk_csr``, and until both halves of the bridge are clear again, the AXI4-Lite port accepts no access (every ready low). An access presented meanwhile waits and is then carried out.
    * - ``rst_csr_n`` alone
-     - The AXI4-Lite port accepts nothing (every ready and response valid low) from the assertion until both halves of the bridge are clear, four ``clk_csr`` edges after the release. The streams go on undisturbed.
+     - The AXI4-Lite port accepts nothing (every ready and response valid low) from the assertion until both halves of the bridge are clear, four ``clk_csr`` edges after the release. A request presented from the release on is taken at the sixth ``clk_csr`` edge after the release. The streams go on undisturbed.
    * - access under way when ``rst_n`` asserts
-     - answered OKAY if the ``clk`` half had carried it out before it saw the reset, else SLVERR with no effect
+     - an access that the port took up to the ``clk_csr`` edge at which that half sees the reset (two or three ``clk_csr`` cycles after the assertion, when every ready falls) is answered OKAY if the ``clk`` half had carried it out before it saw the reset, else SLVERR with no effect. This holds as well for an access waiting behind another or behind a response that the master has not taken, and for a write with only its address or its data taken.
    * - access under way when ``rst_csr_n`` asserts
      - carried out once or not at all, and never answered
    * - access presented in the first ``clk_csr`` cycle after either reset ends
      - accepted once both halves of the bridge are clear, and carried out normally
 
-The request and acknowledge toggles are not on their domain's asynchronous reset. A half in reset keeps its toggle until its partner reports, through a synchronizer, that it has stopped looking at it. Only then does it clear the toggle and report that it is clear, and both halves take up traffic only after both report that they are clear. No access is replayed, revived or invented by a reset of either side.
+The request and acknowledge toggles are not on their domain's asynchronous reset. Each half flips its toggle one edge after it loads the request or response that goes with it, and a reset in between cancels the flip. A half in reset keeps its toggle until its partner reports, through a synchronizer, that it has stopped looking at it. Only then does it clear the toggle and report that it is clear, and both halves take up traffic only after both report that they are clear. No access is replayed, revived or invented by a reset of either side.
 
 Lane ports
 ----------

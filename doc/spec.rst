@@ -194,7 +194,9 @@ Each reset asserts asynchronously and is released through a two-flop synchronize
 Bridge handshake
 ~~~~~~~~~~~~~~~~
 
-Each half of the bridge (``dbf_bridge_side``, once in each domain) shows the other a reset flag, a toggle and a clear flag. The reset flag is set by the half's own synchronized reset and reaches the partner through a two-flop synchronizer. The toggle and the clear flag have no asynchronous reset and change only on a clock edge, so the partner reads them as ordinary one-period paths.
+Each half of the bridge (``dbf_bridge_side``, once in each domain) shows the other a reset flag, a toggle and a clear flag. The reset flag is set by the half's own synchronized reset and reaches the partner through a two-flop synchronizer. The toggle and the clear flag have no asynchronous reset, so the partner reads them as ordinary one-period paths.
+
+A register without reset must not load at the edge of a reset on a decision that the reset clears asynchronously, because its bits can then take the old decision and the new one. Each half therefore loads the registers that go with its toggle (the request, or the response) at one edge and flips the toggle at the next. The flip waits in a flip-flop on the half's asynchronous reset, so a reset that lands while those registers load cancels it, and the partner never reads them. A reset that lands at the flip finds them settled. Every other register without reset in the bridge that samples a register of an asynchronous reset is listed with its reason in ``scripts/bridge_reset.toml``, and ``make check-bridge-reset`` fails on any register, or any source of one, that the list does not give.
 
 .. list-table::
    :header-rows: 1
@@ -212,7 +214,7 @@ Each half of the bridge (``dbf_bridge_side``, once in each domain) shows the oth
      - halted, and the partner is seen in reset or shows its clear flag
      - sets its toggle to 0 and its clear flag; the reset flag drops once both clear flags are set
 
-An access starts when the ``clk_csr`` half, running and idle, loads the request (write flag, address and data, in registers without reset) and flips the request toggle. The ``clk`` half sees the toggles differ, carries the access out, loads the response and flips the acknowledge toggle, and the ``clk_csr`` half answers once the toggles are equal again. A register access takes effect in the ``clk`` cycle in which it is seen; a table read returns six ``clk`` cycles later. When ``rst_n`` asserts, the ``clk`` half halts at once, and two or three ``clk_csr`` cycles later the ``clk_csr`` half sees the reset, answers a waiting access SLVERR and clears. A reset of ``clk_csr`` runs the same way in mirror image, and the ``clk`` half abandons a table read under way.
+An access starts when the ``clk_csr`` half, running and idle, loads the request (write flag, address and data, in registers without reset) and flips the request toggle an edge later. The ``clk`` half sees the toggles differ, carries the access out, loads the response and flips the acknowledge toggle an edge later, and the ``clk_csr`` half answers once the toggles are equal again. A register access takes effect in the ``clk`` cycle in which it is seen; a table read returns its data six ``clk`` cycles later. When ``rst_n`` asserts, the ``clk`` half halts at once, and two or three ``clk_csr`` cycles later the ``clk_csr`` half sees the reset and halts. It then answers SLVERR, with no effect, the access that it waits for and every access that the port took and the ``clk`` half has not carried out, whether it waits behind a response that the master has not taken or is a write with only its address or data taken. Then it clears. A reset of ``clk_csr`` runs the same way in mirror image, and the ``clk`` half abandons a table read under way.
 
 .. list-table::
    :header-rows: 1
@@ -227,8 +229,10 @@ An access starts when the ``clk_csr`` half, running and idle, loads the request 
      - ``clk`` 8.680 ns, ``clk_csr`` 17.360 ns
    * - ``shift``
      - 1
-     - 1
+     - timed, not held
      - both 40 ns (25 MHz)
+
+Sign-off's shift mode leaves ``scan_en`` free, so that its change between shift and capture is timed to every scan flip-flop and to every clock gate's test enable, with the scan ports' budget, together with the shift and capture paths. Functional mode holds it at 0.
 
 Scan is full. The top has eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, and each lane eight. Top chain *k* runs through the top's ``clk`` registers and then through chain *k* of lanes 0 to 3 in order. The ``clk_csr`` registers form their own segment behind a lockup latch. No chain ends on a synchronizer's first stage. The scan ports stand in the RTL, with outputs tied low until the flow stitches the chains.
 

@@ -12,7 +12,8 @@ module dbf_bridge_side (
   output logic toggle,
   output logic running,
   output logic partner_in_reset,
-  output logic pending
+  output logic pending,
+  output logic publishing
 );
 
   logic halted;
@@ -37,11 +38,16 @@ module dbf_bridge_side (
   assign resume = halted && !down && !partner_in_reset && clear;
 
   // Track own reset and halt
+  // The toggle flips an edge after flip, once the registers that go with it have settled.
+  // A reset that lands while they load clears the waiting flip, so they are never published.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       down <= 1'b1;
       halted <= 1'b1;
+      publishing <= 1'b0;
     end else begin
+      publishing <= running && flip;
+
       if (clear && partner_clear) begin
         down <= 1'b0;
       end
@@ -56,7 +62,7 @@ module dbf_bridge_side (
 
   // Clear the toggle by handshake
   // These two flip-flops are read by the other clock domain, so they take no asynchronous reset.
-  // They change only on a clock edge, and only after the partner has stopped looking.
+  // They clear only after the partner has stopped looking.
   always_ff @(posedge clk) begin
     if (resume) begin
       clear <= 1'b0;
@@ -66,7 +72,7 @@ module dbf_bridge_side (
 
     if (halted && stopped) begin
       toggle <= 1'b0;
-    end else if (running && flip) begin
+    end else if (running && publishing) begin
       toggle <= !toggle;
     end
   end

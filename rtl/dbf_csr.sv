@@ -55,6 +55,8 @@ module dbf_csr
   logic        write_strobe_full;
   logic        read_address_held;
   logic [9:0]  read_address;
+  logic        write_stale;
+  logic        read_stale;
   logic        access_write;
 
   logic        start_write;
@@ -65,6 +67,7 @@ module dbf_csr
   logic        identifier_read;
   logic        forwarded;
   logic        refused;
+  logic        dropped;
   logic        answer_local;
   logic        issue;
   logic        flip;
@@ -72,6 +75,7 @@ module dbf_csr
   logic        core_in_reset;
   logic        accepting;
   logic        pending;
+  logic        publishing;
   logic        response_ready;
   logic        response_error;
   logic [31:0] response_data;
@@ -90,18 +94,23 @@ module dbf_csr
     .toggle(bridge_request),
     .running(running),
     .partner_in_reset(core_in_reset),
-    .pending(pending)
+    .pending(pending),
+    .publishing(publishing)
   );
 
   // Accept nothing while the clk domain is in reset or the bridge is not yet clear
   assign accepting = running && !core_in_reset;
 
   // Hold write address, write data and read address
+  // A request held while the bridge is halted is stale: the clk half may have been reset
+  // since the port took it, so it is answered SLVERR and never forwarded.
   always_ff @(posedge clk_csr or negedge rst_n) begin
     if (!rst_n) begin
       write_address_held <= 1'b0;
       write_data_held <= 1'b0;
       read_address_held <= 1'b0;
+      write_stale <= 1'b0;
+      read_stale <= 1'b0;
       csr_awready <= 1'b0;
       csr_wready <= 1'b0;
       csr_arready <= 1'b0;
@@ -122,6 +131,18 @@ module dbf_csr
         read_address_held <= 1'b1;
       end else if (start_read) begin
         read_address_held <= 1'b0;
+      end
+
+      if (start_write) begin
+        write_stale <= 1'b0;
+      end else if (!running && (write_address_held || write_data_held)) begin
+        write_stale <= 1'b1;
+      end
+
+      if (start_read) begin
+        read_stale <= 1'b0;
+      end else if (!running && read_address_held) begin
+        read_stale <= 1'b1;
       end
 
       csr_awready <= accepting && (!(write_address_held || (csr_awvalid && csr_awready)) || start_write);
@@ -163,9 +184,9 @@ module dbf_csr
   end
 
   // Answer locally, or pass the access to the clk half
-  // A forwarded access that was taken just before the bridge halted waits until it runs again.
   assign refused = !identifier_read && (!forwarded || (selected_write && !write_strobe_full));
-  assign answer_local = identifier_read || refused;
+  assign dropped = !identifier_read && (!running || (selected_write ? write_stale : read_stale));
+  assign answer_local = identifier_read || refused || dropped;
   assign issue = !answer_local && running;
   assign start = (state == IDLE) && (selected_write || read_address_held) && (answer_local || issue);
   assign start_write = start && selected_write;
@@ -173,7 +194,8 @@ module dbf_csr
   assign flip = start && issue;
 
   // Load the request for the clk half
-  // The request flip-flops take no reset, because the clk half reads them.
+  // The request flip-flops take no reset, because the clk half reads them. They load an edge
+  // before the toggle flips.
   always_ff @(posedge clk_csr) begin
     if (flip) begin
       bridge_write <= selected_write;
@@ -183,18 +205,11 @@ module dbf_csr
   end
 
   // Wait for the acknowledge, or drop the access when the clk half halts
-  assign response_ready = (state == WAIT) && (!running || !pending);
+  assign response_ready = (state == WAIT) && (!running || !(pending || publishing));
   assign response_error = !running || core_error;
   assign response_taken = (csr_bvalid && csr_bready) || (csr_rvalid && csr_rready);
 
-  always_comb begin
-    response_data = '0;
-    if (state == WAIT && running) begin
-      response_data = {16'd0, core_read_data};
-    end else if (identifier_read) begin
-      response_data = IDENTIFIER;
-    end
-  end
+  assign response_data = {16'd0, core_read_data};
 
   // Step the access
   always_ff @(posedge clk_csr or negedge rst_n) begin
@@ -248,8 +263,8 @@ module dbf_csr
       end
       if (start && answer_local && !selected_write) begin
         csr_rvalid <= 1'b1;
-        csr_rresp <= refused ? SLVERR : OKAY;
-        csr_rdata <= refused ? '0 : response_data;
+        csr_rresp <= identifier_read ? OKAY : SLVERR;
+        csr_rdata <= identifier_read ? IDENTIFIER : '0;
       end
       if (response_ready && access_write) begin
         csr_bvalid <= 1'b1;

@@ -47,6 +47,7 @@ module dbf_sequencer
 
   logic        running;
   logic        pending;
+  logic        publishing;
   logic        take;
   logic        flip;
   logic        table_access;
@@ -77,11 +78,12 @@ module dbf_sequencer
     .toggle(bridge_acknowledge),
     .running(running),
     .partner_in_reset(),
-    .pending(pending)
+    .pending(pending),
+    .publishing(publishing)
   );
 
   // Take a new request
-  assign take = running && pending && !reading;
+  assign take = running && pending && !publishing && !reading;
   assign table_access = request_address[9];
   assign register_access = request_address[9:3] == 7'd0;
   assign lane = request_address[8:7];
@@ -125,7 +127,8 @@ module dbf_sequencer
   end
 
   // Load the response
-  // The response flip-flops take no reset, because the clk_csr half reads them.
+  // The response flip-flops take no reset, because the clk_csr half reads them. They load an
+  // edge before the toggle flips, so a reset that lands as they load is never answered.
   always_ff @(posedge clk) begin
     if (read_done) begin
       response_data <= tab_rdata[reading_lane];

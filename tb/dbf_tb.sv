@@ -1196,7 +1196,7 @@ module dbf_tb;
     $display("cycle %0d: mark %0d (code %0d) reached", cycle, number, code);
     case (test_name)
       "registers": registers_mark(number);
-      "reset_clk": reset_clk_mark(argument);
+      "reset_clk": reset_clk_mark(code, argument);
       "reset_clk_idle": reset_clk_idle_mark(argument);
       "framing": framing_mark(number, code, argument);
       "reset_both": reset_both_mark(argument);
@@ -1644,8 +1644,229 @@ module dbf_tb;
     $display("cycle %0d: first read after rst_n answered %s", cycle, response_name(response));
   endtask
 
+  // Drive a write's address, data or both by hand
+  // The bench's write driver serves one write at a time, so a second write held behind it, or a write
+  // cut in half by rst_n, goes through this task and take_write_response.
+  task automatic send_write(input logic [11:0] address, input logic [31:0] data, input bit with_address = 1'b1,
+                            input bit with_data = 1'b1);
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = !with_address;
+    data_done = !with_data;
+    waited = 0;
+    while (!(address_done && data_done) && waited < CSR_TIMEOUT) begin
+      bit address_taken;
+      bit data_taken;
+      if (!address_done) begin
+        csr_awaddr = address;
+        csr_awvalid = 1'b1;
+      end
+      if (!data_done) begin
+        csr_wdata = data;
+        csr_wstrb = 4'hF;
+        csr_wvalid = 1'b1;
+      end
+      @(negedge clk_csr);
+      address_taken = csr_awvalid && csr_awready;
+      data_taken = csr_wvalid && csr_wready;
+      csr_step();
+      if (address_taken) begin
+        address_done = 1'b1;
+        csr_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        data_done = 1'b1;
+        csr_wvalid = 1'b0;
+      end
+      waited++;
+    end
+    if (!(address_done && data_done)) begin
+      fail($sformatf("hand-driven write to %s never taken", describe_address(address)));
+      csr_awvalid = 1'b0;
+      csr_wvalid = 1'b0;
+    end
+  endtask
+
+  // Take a write response at once
+  task automatic take_write_response(output int response);
+    int waited;
+    bit done;
+    csr_bready = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge clk_csr);
+      done = csr_bvalid;
+      response = int'(csr_bresp);
+      csr_step();
+      waited++;
+    end while (!done && waited < CSR_TIMEOUT);
+    csr_bready = 1'b0;
+    if (!done) begin
+      fail("no response to the hand-driven write");
+      response = NO_RESPONSE;
+    end
+  endtask
+
+  // Wait until the port offers a write response that the master does not take
+  task automatic wait_response_held();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk_csr);
+      waited++;
+    end while (!csr_bvalid && waited < CSR_TIMEOUT);
+    csr_step();
+    if (!csr_bvalid) begin
+      fail("no write response to hold");
+    end
+  endtask
+
+  // Wait until the port takes accesses again after rst_n
+  task automatic wait_port_ready();
+    int waited;
+    waited = 0;
+    do begin
+      @(negedge clk_csr);
+      waited++;
+    end while (!(csr_awready || csr_wready || csr_arready) && waited < CSR_TIMEOUT);
+    csr_step();
+    if (waited >= CSR_TIMEOUT) begin
+      fail("AXI4-Lite port not ready after rst_n");
+    end
+  endtask
+
+  // Compare a response code
+  task automatic check_response(input string what, input int response, input int expected);
+    if (response != expected) begin
+      fail($sformatf("%s answered %s, expected %s", what, response_name(response), response_name(expected)));
+    end
+    $display("cycle %0d: %s answered %s", cycle, what, response_name(response));
+  endtask
+
+  // Pulse rst_n for a number of clk_csr cycles
+  task automatic pulse_clk_reset(input int length, input string what);
+    assert_clk_reset();
+    $display("cycle %0d: rst_n asserted with %s", cycle, what);
+    repeat (length) csr_step();
+    release_clk_reset();
+  endtask
+
+  // A write held behind a write response that the master leaves waiting over rst_n
+  task automatic write_behind_response();
+    int first_response;
+    int held_response;
+    csr_step();
+    csr_ready_percent = 0;
+    post_write(ADDRESS_ERRORS, 32'h7, 4'hF, TIMING_NOW);
+    @(write_taken);
+    send_write(ADDRESS_CONTROL, 32'h1);
+    wait_response_held();
+    repeat (2) csr_step();
+    pulse_clk_reset(15, "a write of CONTROL held behind the response to ERRORS");
+
+    // Take both responses well after the release
+    repeat (20) csr_step();
+    csr_ready_percent = 100;
+    wait_write(first_response);
+    check_response("write of ERRORS carried out before rst_n", first_response, OKAY);
+    take_write_response(held_response);
+    check_response("write of CONTROL held over rst_n", held_response, SLVERR);
+    csr_ready_percent = 70;
+    check_cleared("write held behind a response");
+  endtask
+
+  // A read held behind a write response that the master leaves waiting over rst_n
+  task automatic read_behind_response();
+    int first_response;
+    int held_response;
+    logic [31:0] value;
+    write_control(32'h1);
+    csr_step();
+    csr_ready_percent = 0;
+    post_write(ADDRESS_ERRORS, 32'h7, 4'hF, TIMING_NOW);
+    @(write_taken);
+    post_read(ADDRESS_CONTROL, TIMING_NOW);
+    @(read_taken);
+    wait_response_held();
+    repeat (2) csr_step();
+    pulse_clk_reset(15, "a read of CONTROL held behind the response to ERRORS");
+
+    // Take both responses well after the release
+    repeat (20) csr_step();
+    csr_ready_percent = 100;
+    wait_write(first_response);
+    check_response("write of ERRORS carried out before rst_n", first_response, OKAY);
+    wait_read(value, held_response);
+    check_response("read of CONTROL held over rst_n", held_response, SLVERR);
+    if (value != 0) begin
+      fail($sformatf("read of CONTROL held over rst_n returned %08h, expected 0", value));
+    end
+    csr_ready_percent = 70;
+    check_cleared("read held behind a response");
+  endtask
+
+  // Half a write taken before rst_n, the other half after the port runs again
+  task automatic write_split_by_reset(input bit address_first);
+    int response;
+    string half;
+    half = address_first ? "address" : "data";
+    csr_step();
+    send_write(ADDRESS_CONTROL, 32'h1, address_first, !address_first);
+    pulse_clk_reset(10, $sformatf("the %s of a write of CONTROL taken", half));
+    wait_port_ready();
+    send_write(ADDRESS_CONTROL, 32'h1, !address_first, address_first);
+    take_write_response(response);
+    check_response($sformatf("write of CONTROL with its %s taken before rst_n", half), response, SLVERR);
+    check_cleared($sformatf("write %s held", half));
+  endtask
+
+  // A write held behind a table read that rst_n cuts off
+  task automatic write_behind_table_read();
+    int read_response;
+    int write_response;
+    logic [31:0] value;
+    write_control(32'h0);
+    expect_write(entry_address(1, 64), 32'h0000_1234, OKAY, "table write before rst_n");
+    csr_step();
+    csr_ready_percent = 100;
+    post_read(entry_address(1, 64), TIMING_NOW);
+    @(read_taken);
+    send_write(ADDRESS_CONTROL, 32'h1);
+    if (!read_pending) begin
+      fail("table read answered before the write behind it was taken");
+    end
+    pulse_clk_reset(10, "a write of CONTROL held behind a table read");
+
+    // Take both responses at once
+    wait_read(value, read_response);
+    check_response("table read cut by rst_n", read_response, SLVERR);
+    if (value != 0) begin
+      fail($sformatf("table read cut by rst_n returned %08h, expected 0", value));
+    end
+    take_write_response(write_response);
+    check_response("write of CONTROL held behind the table read", write_response, SLVERR);
+    csr_ready_percent = 70;
+    expect_read(entry_address(1, 64), 0, OKAY, "table entry after rst_n");
+    check_cleared("write held behind a table read");
+  endtask
+
+  // Accesses held in the port over rst_n, with the stream stopped
+  int tables_after_reset;
+
+  task automatic reset_with_held_accesses(input int set);
+    drain("before the held accesses");
+    check_status("before the held accesses");
+    tables_after_reset = set;
+    write_behind_response();
+    read_behind_response();
+    write_split_by_reset(1'b1);
+    write_split_by_reset(1'b0);
+    write_behind_table_read();
+  endtask
+
   // rst_n at a beat in traffic, the source going on
-  task automatic reset_clk_mark(input int set);
+  task automatic reset_in_traffic(input int set);
     #1;
     assert_clk_reset();
     $display("cycle %0d: rst_n asserted in traffic, beat held on cube_*", cycle);
@@ -1657,13 +1878,31 @@ module dbf_tb;
     write_control(32'h1);
   endtask
 
+  task automatic reset_clk_mark(input int code, input int set);
+    case (code)
+      MARK_HOLD: reset_in_traffic(set);
+      default: reset_with_held_accesses(set);
+    endcase
+  endtask
+
   task automatic test_reset_clk();
     gap_percent = 5;
     gap_longest = 4;
     sink_ready_percent = 85;
     sink_mode = SINK_RANDOM;
     start_block(first_table_set);
-    run_stream();
+    start_stream();
+
+    // Hold the start of frame after the held accesses until ENABLE is set again
+    wait (marks_handled == 2 && cube_tvalid);
+    repeat (200) @(posedge clk);
+    check_held_after_reset();
+    load_tables(tables_after_reset);
+    check_held_after_reset();
+    $display("cycle %0d: %0d beats taken with ENABLE clear after rst_n", cycle, beats_accepted - accepted_at_reset);
+    write_control(32'h1);
+    expect_read(ADDRESS_CONTROL, 32'h1, OKAY, "CONTROL set after the held accesses");
+    wait_stream();
   endtask
 
   // Pulse rst_n after a write is taken, before its response

@@ -472,6 +472,14 @@ def reset_clk():
     scenario.range_bin(10)
     for index in range(8):
         scenario.range_bin((index * 7 + 2) % CUBE_COUNT, sof=index == 0)
+    scenario.status()
+
+    # Five resets with an access held in the port, the last behind a table read
+    for _ in range(5):
+        scenario.reset(3, drained=True)
+    scenario.mark(MARK_DRAIN, 3)
+    scenario.range_bin(9, sof=True)
+    scenario.range_bin(10)
     return scenario
 
 
