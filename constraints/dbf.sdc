@@ -44,11 +44,12 @@ if {$mode eq "func"} {
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 }
-# Shift mode has both at 1, which opens every clock gate and bypasses the
-# reset synchronizers.
+# Shift mode holds scan_mode at 1, which bypasses the reset synchronizers,
+# and leaves scan_en free at the 40 ns scan clock. Its change between shift
+# and capture is then timed to every scan flip-flop and clock gate, with the
+# scan ports' budget, together with the shift and capture paths.
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_mode]
-  set_case_analysis 1 [get_ports scan_en]
 }
 # The flow holds data slew to about an eighth of the period, so that weak
 # gates on long spine wires are sized or buffered before routing. The kit's

@@ -23,21 +23,25 @@ set_clock_uncertainty -setup 0.25 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
 # Test pins
+# func holds scan_mode and scan_en at 0: the reset synchronizer and every
+# clock gate take their functional inputs. shift holds scan_mode at 1, which
+# bypasses the reset synchronizer, and runs the scan clock at 40 ns with
+# scan_en free, so that its change between shift and capture is timed to
+# every scan flip-flop's SCE pin and every clock gate's test enable, with the
+# scan ports' budget, together with the shift and capture paths.
 if {$lane_mode eq "func"} {
-  # Functional mode holds the reset bypass and every clock gate's test enable off.
   set_case_analysis 0 [get_ports scan_mode]
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$lane_mode eq "shift"} {
-  # Shift mode bypasses the reset synchronizer, opens every clock gate and selects the scan path.
   set_case_analysis 1 [get_ports scan_mode]
-  set_case_analysis 1 [get_ports scan_en]
 } else {
   # The flow holds the reset bypass off. scan_mode changes only between test
   # sessions, and its path through the bypass to every reset pin is false.
   set_case_analysis 0 [get_ports scan_mode]
-  # scan_en is constant in each mode, so no clock gate or scan flip-flop ever
-  # samples a change of it at the functional period. Its setup check at their
-  # SCE pins is false, and the shift mode times it at the scan clock. The scan
+  # scan_en changes only while the clocks run at the 40 ns scan clock, so no
+  # clock gate or scan flip-flop samples a change of it at the functional
+  # period. The flow leaves its setup check at their SCE pins out, and times
+  # its hold. Sign-off's shift mode times both at the scan clock. The scan
   # flip-flops exist only once the flow has swapped them in.
   set clock_gates [get_cells -hier -filter "ref_name == sg13g2_slgcp_1"]
   set scan_flops [get_cells -hier -filter "ref_name =~ sg13g2_sdf*"]
@@ -109,7 +113,8 @@ set_input_delay {*}$outside -min 0.0 $stream_inputs
 
 # Scan chains and test pins
 # scan_en and scan_mode come straight from the top's ports and take the same
-# budget. Sign-off holds both constant in each mode.
+# budget. Sign-off holds scan_mode constant in each mode and times scan_en in
+# shift mode.
 set scan_inputs [get_ports {scan_in[*] scan_en scan_mode}]
 set_input_delay {*}$outside -max $outside_max $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs

@@ -168,7 +168,7 @@ Every input is assumed driven by ``sg13g2_buf_4`` and every output loaded with 1
 Scan
 ----
 
-The block is fully scanned. In functional operation ``scan_mode`` and ``scan_en`` must both be 0. For shift, set both to 1 and run ``clk`` and ``clk_csr`` together at 40 ns (25 MHz). ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers.
+The block is fully scanned. In functional operation ``scan_mode`` and ``scan_en`` must both be 0. For shift, set both to 1 and run ``clk`` and ``clk_csr`` together at 40 ns (25 MHz). ``scan_en`` is also the test enable of every clock gate, and ``scan_mode`` bypasses the reset synchronizers. Sign-off's shift mode holds ``scan_mode`` at 1 and times the change of ``scan_en`` between shift and capture at the 40 ns clock, from the scan ports' budget (up to 8 ns after the clock at the pin) to every scan flip-flop and clock gate of both levels.
 
 .. list-table::
    :header-rows: 1
