@@ -3,7 +3,7 @@ Scheldt-DBF integration
 
 ``dbf`` is the Doppler-division MIMO beamformer of the radar SoC, hardened in IHP SG13G2 for 115.2 MHz. It is a hard block of 3,807.84 × 2,986.20 µm that holds its own supply ring and grid, four instances of the hardened lane ``dbf_lane`` and their 20 SRAMs. You place it as one macro, connect its ports, clocks, resets, scan and supply, and time it with the views below. What the ports do is specified in ``doc/interface.rst``, and the arithmetic, clocking and floorplan in ``doc/spec.rst``.
 
-This is release 1.2. Both levels give SIGNOFF PASS under the kit's cell Liberty (revision 0.1.4), from one uninterrupted ``make signoff`` of commit 607b5be in a fresh clone with an empty build folder (``runs/2026-12-22-release-1.2-final-signoff.rst``). The project's own checks pass as well, flat timing among them. The figures below come from that run, except where a row names release 1.1's record, whose figures hold for this release because the RTL and scan chains have not changed.
+This is release 1.2. Both levels give SIGNOFF PASS under the kit's cell Liberty (revision 0.1.4), from one uninterrupted ``make signoff`` of commit 607b5be in a fresh clone with an empty build folder (``runs/2026-12-22-release-1.2-final-signoff.rst``). The project's own checks pass as well, flat timing among them. The figures below come from that run, except where a row names release 1.1's record, whose figures hold for this release because the RTL and scan chains have not changed. The register bridge and the shift mode of the constraints have changed since (``doc/interface.rst``, Resets; ``doc/spec.rst``, Bridge handshake). With them the lane is signed off again with the same figures, and the top is not signed off yet (``runs/2026-12-23-bridge-reset-signoff.rst``).
 
 Views
 -----

@@ -267,3 +267,12 @@ Each row is one run of the flow; its record, where one was written, is beside th
      - 0
      - 0 (main deck), LVS clean
      - 373,563 of the top's own cells; 1,111 delay cells
+   * - ``2026-12-23-bridge-reset-signoff``
+     - ``dbf_lane``
+     - sign-off from an empty build folder, SIGNOFF PASS (ff647a9, lane unchanged); ``--release`` PASS
+     - +0.235
+     - 0
+     - +0.043
+     - 0
+     - 0 (main deck), LVS clean
+     - 754,072

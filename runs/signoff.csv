@@ -18,12 +18,12 @@ dbf_lane,cell_area_um2,754072
 dbf_lane,core_area_um2,2.32011e+06
 dbf_lane,die_area_um2,2.35198e+06
 dbf_lane,excepted_endpoints,9594
-dbf_lane,exceptions,6
+dbf_lane,exceptions,5
 dbf_lane,hold_slack_ns,0.042829
 dbf_lane,max_delays_ns,48.68
 dbf_lane,period_ns,8.68
-dbf_lane,power_mw,48.4301
+dbf_lane,power_mw,45.8907
 dbf_lane,setup_slack_ns,0.234594
 dbf_lane,synth_cells,44785
-dbf_lane,timed_endpoints,30041
+dbf_lane,timed_endpoints,35006
 dbf_lane,wire_length_um,2.41275e+06

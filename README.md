@@ -6,7 +6,12 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-**Release 1.2** is commit 607b5be, whose flow is that of this checkout (the commits after it change documents only). It is signed off at both levels from one uninterrupted `make signoff` in a fresh clone with an empty build folder (`runs/2026-12-22-release-1.2-final-signoff.rst`, 3 h 4 min, exit status 0), and `signoff run --release` passes at both levels on its databases. It takes hold delay off at its causes: the lane's SRAMs are clocked 1.8 ns ahead of the registers that write them from legs of the ungated tree, the lane's scan chains are ordered by clock net after the tree, the top repairs hold only once its clock chains are final (after a first global route), and the final repair round at each level takes off and shortens the delay cells that hold does not need. Two scripted stages on the routed top follow: one delays early gated branches for the port-register skew, and the last takes hold-repair cells off setup paths within 0.30 ns of their limit and repairs hold again with that setup margin (`doc/spec.rst`, SRAM clocks and Hold repair).
+**This checkout** mends the register bridge and times `scan_en` (commits 5ddac4f and ff647a9). An access that the port took before the `clk_csr` half saw `rst_n`, and that the `clk` half had not carried out, is now answered SLVERR with no effect, and each half of the bridge flips its toggle an edge after the registers that go with it load, so that a reset in an edge's setup window cannot publish them half-loaded (`doc/spec.rst`, Bridge handshake). Sign-off's shift mode now leaves `scan_en` free at the 40 ns clock, so its change between shift and capture is timed at both levels. The bench run `reset_clk`, the check of the bridge's registers without reset and the proof of both halves fail on the previous RTL and pass on this one; bench, coverage and mutants pass.
+
+- **`dbf_lane` rebuilt from an empty build folder: SIGNOFF PASS**, 29 passed; `--release`: SIGNOFF PASS, 30 passed (`runs/2026-12-23-bridge-reset-signoff.rst`). Its RTL and flow-mode constraints are unchanged, and its layout figures are release 1.2's: setup +0.235 ns, hold +0.043 ns fast, cell area 754,072 µm². In shift mode `scan_en` has +10.48 ns of setup at the slow corner (test enable of `clock_gate_104`) and +0.141 ns of hold at the fast corner (`u_reader.captured[128]`). Power over the workload run reads 45.89 mW (48.43 mW before), because that run is longer: its table loads take one more cycle of each clock an access through the mended bridge.
+- **`dbf` with the mended bridge: not signed off yet.** Its rebuild on the new lane views was in its `eco` round, after repair rounds 1 and 2, when this session ended, which ended the run. Release 1.2 (607b5be) remains the last signed-off top, with the previous bridge and shift-mode constraints; the top's figures below are that release's.
+
+**Release 1.2** is commit 607b5be, whose flow is that of this checkout; its RTL has the previous bridge, and its constraints hold `scan_en` at 1 in shift mode. It is signed off at both levels from one uninterrupted `make signoff` in a fresh clone with an empty build folder (`runs/2026-12-22-release-1.2-final-signoff.rst`, 3 h 4 min, exit status 0), and `signoff run --release` passes at both levels on its databases. It takes hold delay off at its causes: the lane's SRAMs are clocked 1.8 ns ahead of the registers that write them from legs of the ungated tree, the lane's scan chains are ordered by clock net after the tree, the top repairs hold only once its clock chains are final (after a first global route), and the final repair round at each level takes off and shortens the delay cells that hold does not need. Two scripted stages on the routed top follow: one delays early gated branches for the port-register skew, and the last takes hold-repair cells off setup paths within 0.30 ns of their limit and repairs hold again with that setup margin (`doc/spec.rst`, SRAM clocks and Hold repair).
 
 - **`dbf_lane`: SIGNOFF PASS**, 29 checks passed (the lock check among them); `signoff run signoff/dbf_lane.toml --release` on the same databases: SIGNOFF PASS, 30 passed. Delay cells 758 (release 1.1: 2,911), cell area 754,072 µm² (−35,279 µm²), power 48.43 mW (−0.36 mW), setup +0.235 ns, hold +0.043 ns at the fast corner.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views; `signoff run signoff/dbf.toml --release`: SIGNOFF PASS, 31 passed (its record check compared the figures with `runs/signoff.csv`). Delay cells 1,111 (release 1.1: 2,351), cell area 373,563 µm² (−21,867 µm²), power 218.59 mW in all (−2.63 mW), setup +0.356 ns, hold +0.054 ns at the fast corner.
@@ -16,11 +21,11 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 - **Release 1.1** is commit e3d1cd2, whose flow, constraints, RTL and benches are those of c971f96, signed off under the kit's cell Liberty 0.1.4: both levels SIGNOFF PASS, also at `--release` (`runs/2026-12-21-release-1.1-signoff.rst`). To rebuild it, check out e3d1cd2 in a fresh clone with the locked limits beside it and run `make signoff`, then `signoff run signoff/dbf_lane.toml --release` and `signoff run signoff/dbf.toml --release`.
 - **Release 1.0** is commit 0198746, signed off on the platform's copy of the cell Liberty (revision 0.1.3), rebuilt the same way (`runs/2026-12-21-clean-signoff.rst`).
 - DRC runs the kit's main deck at both levels; its extra rules are left out, as `signoff` does at a release over 10,000 cells. The sign-off command is `signoff` 1.6d.
-- **RTL freeze:** the outline is fixed at 3,807.84 × 2,986.20 µm (lanes 3,327.36 × 706.86 µm), as the locked limits hold it. The RTL has not changed since release 1.1 (4,794 flip-flops a lane).
+- **RTL freeze:** the outline is fixed at 3,807.84 × 2,986.20 µm (lanes 3,327.36 × 706.86 µm), as the locked limits hold it. The lane's RTL has not changed since release 1.1 (4,794 flip-flops a lane); the top's register bridge changed after release 1.2.
 
 ## Targets and results
 
-"Sign-off" figures are `signoff`'s own; "own" figures come from the project's scripts (`make own-checks`). Every figure comes from release 1.2's clean `make signoff` of 607b5be, `2026-12-22-release-1.2-final-signoff`. Its lane, and its top up to the `skew` stage, gave the same figures as the earlier runs of that flow, whose records hold the lane's tables (`runs/2026-12-22-release-1.2-signoff.rst`).
+"Sign-off" figures are `signoff`'s own; "own" figures come from the project's scripts (`make own-checks`). Every figure comes from release 1.2's clean `make signoff` of 607b5be, `2026-12-22-release-1.2-final-signoff`. The rebuild of this checkout, `2026-12-23-bridge-reset-signoff`, gave the lane the same layout figures; its top is not signed off yet. Its lane, and its top up to the `skew` stage, gave the same figures as the earlier runs of that flow, whose records hold the lane's tables (`runs/2026-12-22-release-1.2-signoff.rst`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -71,7 +76,7 @@ Release 1.1's figures come from c971f96 (`runs/2026-12-21-release-1.1-signoff.rs
 
 You need the installed tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `/opt/orfs/flow` with OpenROAD and Yosys, the IHP SG13G2 kit at `/opt/pdk`, Verilator 5, Icarus Verilog and Python 3.11. Make `build/` a link to a folder with room (about 20 GB) before the long runs. Every flow stage is redone when the content of its inputs changes, not their dates.
 
-The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. The function checks run beside the flow, and the lane's own floorplan, scan and early checks run beside the top's flow, which needs only the placed lane's views. The two global placements, which cannot overlap, are most of its time: 11 minutes for the lane and 8 for the top at 4 threads, measured in a fresh clone of this change on a machine that ran the sign-off flow at the same time. It also proves the grouper against its release 1.0 form and refuses a broken copy (`make check-grouper`, `make check-grouper-case`, a few seconds each). `.ci/run` passed in a fresh clone of release 1.0 with an empty HOME, on an otherwise idle machine, in 24.7 minutes (1,484 s; aim 20). On release 1.1 it passed in fresh clones with an empty HOME: at commit 94157db in 880 s at low priority beside the release runs, and at commit 9a8be91 in 749 s (12.5 minutes), on an idle machine for its first nine minutes and beside a top sign-off run after that. For release 1.2 it passed in fresh clones with an empty HOME at commit 80e2a01 in 1,649 s, at a776017 in 1,503 s, at 8d1fd27 in 1,509 s and at e0d2bd9 in 867 s and at 8c905f8, whose flow is that of the release commit 607b5be, in 937 s, all at low priority beside other runs. Views of the lane written from its floorplan would let the top start at once, but the top's timing-driven placement stopped on them (RSZ-2008), so CI keeps the placed lane's views.
+The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. The function checks run beside the flow, and the lane's own floorplan, scan and early checks run beside the top's flow, which needs only the placed lane's views. The two global placements, which cannot overlap, are most of its time: 11 minutes for the lane and 8 for the top at 4 threads, measured in a fresh clone of this change on a machine that ran the sign-off flow at the same time. It also proves the grouper against its release 1.0 form and refuses a broken copy (`make check-grouper`, `make check-grouper-case`, a few seconds each), and runs the bridge's two checks and their bad inputs. `.ci/run` passed in a fresh clone of release 1.0 with an empty HOME, on an otherwise idle machine, in 24.7 minutes (1,484 s; aim 20). On release 1.1 it passed in fresh clones with an empty HOME: at commit 94157db in 880 s at low priority beside the release runs, and at commit 9a8be91 in 749 s (12.5 minutes), on an idle machine for its first nine minutes and beside a top sign-off run after that. For release 1.2 it passed in fresh clones with an empty HOME at commit 80e2a01 in 1,649 s, at a776017 in 1,503 s, at 8d1fd27 in 1,509 s and at e0d2bd9 in 867 s and at 8c905f8, whose flow is that of the release commit 607b5be, in 937 s, all at low priority beside other runs. Views of the lane written from its floorplan would let the top start at once, but the top's timing-driven placement stopped on them (RSZ-2008), so CI keeps the placed lane's views.
 
 | Command | What it does |
 |---|---|
@@ -79,7 +84,8 @@ The test command of continuous integration is `.ci/run`, which runs `make ci`: t
 | `make hold-cells [HOLD_ROOT=CHECKOUT]` | every hold delay cell of a signed-off build by endpoint class, with its slack at both corners, area and power, and the cells on near-critical setup paths |
 | `make layouts` | both levels to GDS without sign-off |
 | `make views` | the hand-off views of both levels in `build/views` (`doc/integration.rst`) |
-| `make own-checks`, `make own-checks-cases` | the own checks (four-state reset, flat timing, targets, scan shift), and each on a bad input, which it must refuse |
+| `make own-checks`, `make own-checks-cases` | the own checks (four-state reset, the bridge's registers without reset and their proof, flat timing, targets, scan shift), and each on a bad input, which it must refuse |
+| `make check-bridge-reset`, `make check-bridge-publish` | every register without reset in the register bridge that samples a register of an asynchronous reset, against its listed reason (`scripts/bridge_reset.toml`); and the proof that neither half loads its request or response at the edge where its toggle flips (`tests/formal/bridge`) |
 | `make budgets`, `make check-budgets` | the lane port budget table from `constraints/dbf_lane.sdc`, and its check |
 | `make check-function` | lock, design, bench, coverage and mutants with `signoff` |
 | `make check-grouper`, `make check-grouper-case` | the grouper proved equal to its release 1.0 form by k-induction, and a broken copy refused |
@@ -93,15 +99,17 @@ No test catches these mutants of the release 1.1 and 1.2 sign-off runs. Top 27 a
 | Level, mutant | Change | Why no test catches it |
 |---|---|---|
 | lane 15 | `rtl/dbf_reset_sync.sv:25`, `scan_mode` inverted in the reset synchronizer's bypass | In functional mode lane 0 leaves reset two edges early, while the top's registers on the same reset still hold every lane strobe low; in scan mode the change is seen only through the scan chains, which the RTL does not have. |
-| lane 17 (release 1.2's run) | `rtl/dbf_tables.sv:44`, bit 6 of the comparison that sends a table write to the geometry table inverted | Every one of the bench's twelve tests passes with it (sign-off's mutated model, `+signoff_mutant=17`, seeds 1 and 2). Release 1.1's run counted it as caught with the same RTL and bench; why was not traced. The testbench is locked, so no case was added: a listed miss. |
+| lane 17 (release 1.2's run) | `rtl/dbf_tables.sv:44`, bit 6 of the comparison that sends a table write to the geometry table inverted | Every one of the bench's twelve tests passes with it (sign-off's mutated model, `+signoff_mutant=17`, seeds 1 and 2). Release 1.1's run counted it as caught with the same RTL and bench; why was not traced. No case has been added for it: a listed miss. |
 | lane 95 | `rtl/dbf_compensator.sv:99`, `advance` stuck at 1 for the Doppler label | Equivalent at the ports: the beamformer reads the label only at a cell's point 0, and the points behind it always belong to the same cell. |
 | top 13 | `rtl/dbf_reset_sync.sv:14`, lane 0's synchronizer stage never reset | Lane 0 leaves reset one edge early, in which no lane strobe rises; scan mode bypasses the register. |
-| top 27 | `rtl/dbf_grouper.sv:188`, lane 2's upper sum bit 8 (sum bit 19) stuck at 1 when the lower part gives no carry | The first receiver of every sum adds to 0 with no carry, so every sub-band's sum gains 2^19 unless it already holds bit 19, and the smallest sum stays the smallest unless two sub-bands of a cell lie on either side of 2^19 less than 2^19 apart. The bench's cells have all four sums below 2^19, or, in its full-scale cells, only the empty sub-band below it and far from the others. A cell with two loud sub-bands near 2^19 would show it. The testbench is locked for this release, so no case was added: a listed miss. |
+| top 27 | `rtl/dbf_grouper.sv:188`, lane 2's upper sum bit 8 (sum bit 19) stuck at 1 when the lower part gives no carry | The first receiver of every sum adds to 0 with no carry, so every sub-band's sum gains 2^19 unless it already holds bit 19, and the smallest sum stays the smallest unless two sub-bands of a cell lie on either side of 2^19 less than 2^19 apart. The bench's cells have all four sums below 2^19, or, in its full-scale cells, only the empty sub-band below it and far from the others. A cell with two loud sub-bands near 2^19 would show it. No case has been added for it: a listed miss. |
 | top 90 | `rtl/dbf_lane_output.sv:37`, lane 0's output `slot` never reset | Equivalent at the ports: the register copies `out_slot` on every edge and counts only with a queue level that reset holds at 0. |
 | top 102 | `rtl/dbf_reader.sv:93`, lane 3's reader `slot` never reset | Equivalent at the ports: the edge that starts the reader also loads the counter, and while idle it reaches only invalid points, whose samples are 0. |
 
 ## Open items
 
+- **The top is not signed off with the mended bridge and the new shift mode.** Run `make signoff` (about 3 h 5 min on an idle machine) and `signoff run signoff/dbf.toml --release`; its `scan_en` figures in shift mode, the own checks on the new layouts and the views follow from that run. The lane is done (`runs/2026-12-23-bridge-reset-signoff.rst`).
+- **The bridge's reset-window behaviour is shown by structure and proof, not by simulation:** RTL simulation cannot put a reset inside an edge's setup window. `make check-bridge-reset` lists the registers without reset that sample a reset register, with their reasons, and `make check-bridge-publish` proves that no request or response loads at the edge where its toggle flips; the argument that a reset in between cancels the flip is the spec's, not a check's. No bench run aims at an access taken at the very `clk_csr` edge at which that half sees `rst_n` (review finding B2); the review's own simulation showed it answered SLVERR.
 - **The `setup` stage's review findings T1 to T5 are open** (`doc/design_review.rst`): the repair inside the stage times moved loads on their driver's old extraction, the stage skips the output-wire guard of the hold recovery, its comment overstates what the round's last hold repair does, and its name match would take any cell named `hold*`. Sign-off of release 1.2's layout covers the result. The stage also judges hold-repair buffers that act as repeaters: `hold10242` drove a 551 µm wire, which its driver now carries.
 - **Hold at the fast corner is thin in flat timing:** +0.018 ns (lanes alone +0.043 ns, top alone +0.054 ns). Release 1.1 had +0.052 ns flat.
 - **Power recovery** by sizing was written and tried on the lane only: 0.115 mW a lane (`runs/2026-12-22-power-recovery.rst`), and is not in the flow. The power lies in the clock trees, whose buffers are all `sg13g2_buf_16`. In sign-off's instance power of the clean run (`runs/2026-12-22-release-1.2-clean-signoff.rst`), the tree builder's delay chains (`delaybuf_*`) take 4.96 mW at the top (230 stages) and 3.59 mW in each lane (159), 19.3 mW of the 218.61 mW in all, and the other tree buffers 8.67 mW at the top and 16.36 mW in each lane. In a timing session on the top's layout, the top's chains swapped to `sg13g2_buf_8` read about 2.2 mW less clock power at the default activity and moved the registers 0.13 ns later at the slow corner. No flow builds such chains yet; they change the insertion delays that balance the two levels and `clk_csr` against `clk`, so both levels and the balance would have to be built and signed off again.
@@ -111,7 +119,7 @@ No test catches these mutants of the release 1.1 and 1.2 sign-off runs. Top 27 a
 - **No shared clock path across levels:** the lanes' branch and the top's registers share no clock path (review finding C5), so the derates get no reconvergence credit on the crossings; the hold repair pays for it, and the top's scripted change keeps 0.10 ns more hold room at every lane input for it.
 - The spines are 220 and 260 µm wide against the plan's 150 and 100, and the die aspect is 1.275 against a limit of 1.3. Review findings W2 to W5 (spine widths, the merger's multiplexer at the north end, a shared ingest bus) stay open: the outline is fixed at RTL freeze, and the top meets timing without them.
 - The lane is 1.8 times the planned 20,000 cells; no function was cut or added to move it.
-- **Surviving mutants top 27 and lane 17** need bench cases that the locked testbench does not hold (Surviving mutants).
+- **Surviving mutants top 27 and lane 17** need bench cases that the testbench does not hold yet (Surviving mutants).
 - The first repair round at each level sizes the buffers that it adds on wire-load models (EST-0027); later rounds size them on sign-off's extraction.
 
 ## Documents
