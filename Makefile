@@ -53,7 +53,7 @@ ci-top:
 .PHONY: layouts signoff-lane signoff-top
 layouts:
 	$(MAKE) --no-print-directory lane-routed-views
-	$(MAKE) --no-print-directory top-setup
+	$(MAKE) --no-print-directory top-antenna
 
 # Whole sign-off runs of each level on those layouts
 signoff-lane:
@@ -82,7 +82,7 @@ signoff:
 	$(MAKE) --no-print-directory lane-routed-views FLOW_CORES=$(SIGNOFF_FLOW_CORES)
 	@echo "make signoff: lane sign-off beside the top's layout"
 	@( $(SIGNOFF) run signoff/dbf_lane.toml -j $(SIGNOFF_LANE_CORES) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff_dbf_lane.log 2>&1 ) & lane=$$!; \
-	  $(MAKE) --no-print-directory top-setup FLOW_CORES=$(SIGNOFF_FLOW_CORES); status=$$?; \
+	  $(MAKE) --no-print-directory top-antenna FLOW_CORES=$(SIGNOFF_FLOW_CORES); status=$$?; \
 	  wait $$lane; exit $$status
 	@echo "make signoff: top sign-off"
 	-@$(SIGNOFF) run signoff/dbf.toml -j $(SIGNOFF_TOP_CORES) $(SIGNOFF_RECORD) > $(SIGNOFF_LOGS)/signoff_dbf.log 2>&1

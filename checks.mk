@@ -5,7 +5,7 @@ CHECKS_WORK ?= build/checks
 # The signed-off layouts are the repaired variants; their views and netlists
 # stand there. Synthesis and floorplan stay in base.
 CHECK_LANE_LAYOUT ?= build/dbf_lane/results/ihp-sg13g2/dbf_lane/repair3
-CHECK_TOP_LAYOUT ?= build/dbf/results/ihp-sg13g2/dbf/setup
+CHECK_TOP_LAYOUT ?= build/dbf/results/ihp-sg13g2/dbf/antenna
 
 .PHONY: own-checks own-checks-cases check-reset-x check-flat-timing check-targets check-scan \
   check-bridge-reset check-reset-x-case check-flat-timing-case check-targets-case check-scan-own check-scan-case \

@@ -7,11 +7,12 @@ related_clocks = [["clk", "clk_csr"]]
 [vars]
 # The signed-off top is the variant repaired twice after routing and changed
 # once more on its extracted clock leaves (eco), on its early gated
-# branches (skew) and on the hold-repair cells of its near-critical setup
-# paths (setup); synthesis stays in base. The lane's views and GDS are those of its signed-off layout,
-# which make lane-routed-views puts in build/dbf_lane/views.
+# branches (skew), on the hold-repair cells of its near-critical setup
+# paths (setup) and on the antenna diodes at the lanes' edges (antenna);
+# synthesis stays in base. The lane's views and GDS are those of its
+# signed-off layout, which make lane-routed-views puts in build/dbf_lane/views.
 lane = "build/dbf_lane/views"
-top = "build/dbf/results/ihp-sg13g2/dbf/setup"
+top = "build/dbf/results/ihp-sg13g2/dbf/antenna"
 top_synth = "build/dbf/results/ihp-sg13g2/dbf/base"
 sram = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram"
 
