@@ -294,7 +294,9 @@ Hold is repaired where the clocks that it depends on are final. The lane's tree 
 
 The final round at each level (the lane's third, the top's ``eco``) first takes off the delay cells that hold does not need (``flow/common/hold_recovery.tcl``). A delay cell goes when every hold path through it keeps 0.10 ns at both corners without the cell's own delay: the rounds' hold margin of 0.05 ns and another 0.05 ns for the wire that replaces the cell, which the round times without parasitics. Each cell is judged again on the design without the cells taken off before it, since two cells can share a path through other logic. A cell whose output wire spans more than 50 µm stays unless its driver's paths have 1 ns of setup to spare at the slow corner, because its loads and that wire then move onto the driver's net: in a trial a cell that fed a 1.6 mm scan link from a table address register was taken off, and the slack of that register's path to ``u_tables.read_value`` fell from +0.726 ns (release 1.1) to 0.000 ns on sign-off's extraction, its output slew from 0.60 to 0.91 ns. A cell that stays is swapped for a shorter one of its family (``sg13g2_dlygate4sd1_1`` or ``sd2_1``) where every hold path through it still keeps 0.10 ns. The round's hold repair then restores the 0.05 ns margin wherever it is short, and the changed nets are routed again. The round times the flow's own mode, in which ``scan_en`` is free, so the shift paths and the functional paths of both sign-off modes are judged together.
 
-The top's first hold repair works on estimated wires, and it places a delay cell where the timer first finds a miss, which can be the trunk of a net whose other loads are setup-critical. The ``pc_tready`` input is such a net. Its budget counts from the mean clock arrival (5.87 ns at the slow corner), so the clock's derates apply to the whole latency on both sides, and the repair put 0.64 ns at the slow corner beside the port, in front of the buffer tree that reaches every output register of the merger. On the final layout that cell holds no hold path. A last scripted stage on the routed top (``setup``, ``flow/dbf/setup_eco.tcl``) therefore takes off every delay cell and hold-repair buffer through which a setup path has less than 0.30 ns at the slow corner, sizes for setup to 0.30 ns, and repairs hold with a setup margin of 0.30 ns. A delay cell then goes back only on a branch whose setup can afford it. The round's own repairs with their usual margins follow, on sign-off's extraction of the ``skew`` layout.
+The top's first hold repair works on estimated wires, and it places a delay cell where the timer first finds a miss, which can be the trunk of a net whose other loads are setup-critical. The ``pc_tready`` input is such a net. Its budget counts from the mean clock arrival (5.87 ns at the slow corner), so the clock's derates apply to the whole latency on both sides, and the repair put 0.64 ns at the slow corner beside the port, in front of the buffer tree that reaches every output register of the merger. On the final layout that cell holds no hold path. A scripted stage on the routed top (``setup``, ``flow/dbf/setup_eco.tcl``) therefore takes off every delay cell and hold-repair buffer through which a setup path has less than 0.30 ns at the slow corner, sizes for setup to 0.30 ns, and repairs hold with a setup margin of 0.30 ns. A delay cell then goes back only on a branch whose setup can afford it. The round's own repairs with their usual margins follow, on sign-off's extraction of the ``skew`` layout.
+
+The lane's abstract carries no antenna values, so the top's antenna check cannot see the gates behind a lane input or the lane's driver behind a gate that it feeds. Before global routing the top places a diode (``sg13g2_antennanp``) beside every lane input pin and every gate that a lane drives (``flow/dbf/lane_antennas.tcl``). The hold repairs after routing then insert delay cells on those nets, away from their diodes. The last stage (``antenna``, ``flow/dbf/antenna_eco.tcl``) therefore gives every lane input and every such gate that has no diode within 10 µm a diode of its own, legalizes only the new diodes and routes their nets again.
 
 Partitions and floorplan
 ------------------------

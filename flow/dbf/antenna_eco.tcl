@@ -1,30 +1,11 @@
-# Antenna diodes at the lanes' edges, again on the routed top
-# A scripted change of the routed database, after the last repair round.
-#
-# flow/dbf/lane_antennas.tcl puts a diode beside each lane input and beside
-# each gate that a lane drives, before global routing. The repair rounds
-# after routing then insert hold delay cells on those nets: one between a
-# lane input and its driver leaves the net at the pin with no diode, and
-# one on a net that a lane drives sits far from the diode of the gate that
-# it joined. The lane's abstract carries no antenna values, so neither the
-# flow's check_antennas nor sign-off sees such a gate. A stricter copy of
-# the kit's antenna deck, which gives no credit to a driver, found three of
-# them over a ratio of 220 on the top of the mended bridge (hold cells on
-# nets that lane 3 drives, 363 and 288, and a delay cell in lane 3 behind a
-# hold cell at its input, 228).
-#
-# The rule of flow/dbf/lane_antennas.tcl is applied once more to the final
-# netlist: each lane input whose net has no diode within ANTENNA_DISTANCE um
-# of its pin, and each gate on a net that a lane drives with no diode within
-# that distance of it, gets one. Only the new diodes move in legalization,
-# their nets are routed again, and antennas are repaired as in the repair
-# rounds.
+# Antenna diodes at the lane edges, after repair
 
 set platform $::env(PLATFORM_DIR)
 read_db $::env(REPAIR_ODB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set reach [expr {round($::env(ANTENNA_DISTANCE) * $dbu)}]
+set reach_um 10.0
+set reach [expr {round($reach_um * $dbu)}]
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diode_width [$diode_master getWidth]
 
@@ -41,7 +22,7 @@ proc diode_near {net x y reach} {
   return 0
 }
 
-# Every cell that is there now stays where it is
+# Hold every placed cell
 remove_fillers
 source $::env(FASTROUTE_TCL)
 global_route -start_incremental
@@ -53,14 +34,18 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Find the pins and gates without a diode near them, and add one
+# Add a diode where none is near
+# The repair rounds insert hold cells at the lanes' edges after
+# lane_antennas.tcl has placed its diodes, and the lane's abstract has no
+# antenna values, so check_antennas cannot see the gates that they expose.
+# Clock pins are left to the tree.
 set wanted {}
 foreach lane [$block getInsts] {
   if {[[$lane getMaster] getName] ne "dbf_lane"} continue
   set lane_box [$lane getBBox]
   foreach iterm [$lane getITerms] {
     set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
     if {[$iterm isInputSignal]} {
       set pin_box [$iterm getBBox]
       set x [expr {[$pin_box xMin] <= [$lane_box xMin] ? [$lane_box xMin] - $diode_width : [$lane_box xMax]}]
@@ -96,7 +81,7 @@ foreach {net x y kind} $wanted {
 }
 puts "antenna eco: $count diodes added, $inputs at lane inputs and [expr {$count - $inputs}] beside gates that lanes drive"
 
-# Legalize the new diodes alone
+# Legalize the new diodes
 global_connect
 detailed_placement
 check_placement
@@ -104,16 +89,20 @@ foreach inst $held {
   $inst setPlacementStatus PLACED
 }
 set farthest 0
+set beyond 0
 foreach {diode x y} $added {
   lassign [$diode getLocation] nx ny
-  set moved [expr {(abs($nx - $x) + abs($ny - $y)) / double($dbu)}]
-  if {$moved > $farthest} {
-    set farthest $moved
+  set moved [expr {abs($nx - $x) + abs($ny - $y)}]
+  set farthest [expr {max($farthest, $moved)}]
+  if {$moved > $reach} {
+    incr beyond
   }
 }
-puts [format "antenna eco: the farthest diode moved %.2f um in legalization" $farthest]
+puts [format "antenna eco: %d diodes moved beyond %.0f um in legalization, the farthest %.2f um" \
+  $beyond $reach_um [expr {$farthest / double($dbu)}]]
 
-# Route the changed nets again and repair their antennas
+# Route the diodes' nets again
+# The router also touches some wires next to them, clock wires included.
 set changed [dict create]
 foreach {diode x y} $added {
   set net [[$diode findITerm A] getNet]
@@ -135,7 +124,7 @@ while {[check_antennas] && $rounds < 3} {
   incr rounds
 }
 
-# Fill, connect supplies and write the variant with the constraints it came with
+# Fill and write
 filler_placement $::env(FILL_CELLS)
 global_connect
 write_db $::env(REPAIR_RESULT).odb

@@ -104,7 +104,6 @@ TOP_REPAIR_SCRIPT ?= flow/common/route_repair.tcl
 TOP_REPAIR_CLOCK ?= flow/dbf/clock_trim.tcl
 TOP_HOLD_RECOVERY ?=
 TOP_SETUP_ECO_LIMIT ?=
-TOP_ANTENNA_DISTANCE ?=
 TOP_REPAIR_TO = $(TOP_WORK)/results/ihp-sg13g2/dbf/$(TOP_REPAIR_VARIANT)
 top-repair-run:
 	@mkdir -p $(TOP_REPAIR_TO)
@@ -117,7 +116,7 @@ top-repair-run:
 	  FASTROUTE_TCL=flow/dbf/fastroute.tcl MIN_ROUTING_LAYER=Metal2 MAX_ROUTING_LAYER=Metal5 \
 	  REPAIR_RESULT=$(TOP_REPAIR_TO)/6_1_fill \
 	  REPAIR_CLOCK_TCL=$(TOP_REPAIR_CLOCK) FLOW_COMMON=$(abspath flow/common) TOP_FLOW=$(abspath flow/dbf) \
-	  HOLD_RECOVERY_MARGIN=$(TOP_HOLD_RECOVERY) SETUP_ECO_LIMIT=$(TOP_SETUP_ECO_LIMIT) ANTENNA_DISTANCE=$(TOP_ANTENNA_DISTANCE) \
+	  HOLD_RECOVERY_MARGIN=$(TOP_HOLD_RECOVERY) SETUP_ECO_LIMIT=$(TOP_SETUP_ECO_LIMIT) \
 	  LANE_VIEWS=$(abspath $(TOP_LANE_VIEWS)) \
 	  openroad -no_init -threads $(FLOW_CORES) -exit $(TOP_REPAIR_SCRIPT) > $(TOP_WORK)/route_$(TOP_REPAIR_VARIANT).log 2>&1 \
 	  || { tail -20 $(TOP_WORK)/route_$(TOP_REPAIR_VARIANT).log; exit 1; }
@@ -183,11 +182,11 @@ $(eval $(call command_stage,top,setup,skew-spef,flow/common/route_repair2.tcl fl
 
 # Antenna diodes at the lanes' edges once more, as a scripted change of the
 # routed database (flow/dbf/antenna_eco.tcl): every lane input and every gate
-# that a lane drives gets a diode within 10 um, if the repair rounds left it
-# without one. Its layout is the one that sign-off reads.
+# that a lane drives with no diode within 10 um gets one beside it, where
+# legalization finds room. Its layout is the one that sign-off reads.
 $(eval $(call command_stage,top,antenna,setup,flow/dbf/antenna_eco.tcl $(TOP_SETTINGS),\
   $(MAKE) --no-print-directory top-repair-run TOP_REPAIR_FROM=$(TOP_SETUP) TOP_REPAIR_VARIANT=antenna \
-    TOP_REPAIR_SCRIPT=flow/dbf/antenna_eco.tcl TOP_ANTENNA_DISTANCE=10,\
+    TOP_REPAIR_SCRIPT=flow/dbf/antenna_eco.tcl,\
   $(TOP_ANTENNA)/6_final.gds,$(TOP_WORK)))
 
 # Floorplan and scan targets of the placed top
