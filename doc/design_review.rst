@@ -582,3 +582,48 @@ The change answers SLVERR, with no effect, every access that the port took befor
      - low
      - Fixed in ``doc/interface.rst``: the row now covers accesses taken up to that edge, at which every ready falls.
      - no bench run aims at that edge; the review's simulation showed the SLVERR answer
+
+Review of the top's antenna stage
+---------------------------------
+
+The ``antenna`` stage gives every lane input and every gate that a lane drives a diode of its own when the repair rounds have left it with none within 10 µm, legalizes only the new diodes and routes their nets again. It was reviewed against the requirements and the change alone (b39a027), with the stage's log and the top's layouts before and after it, read in single-thread OpenROAD sessions. The review ran no deck and no sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A1
+     - Legalization is not bounded. 130 of the 421 new diodes stand more than 10 µm from the pin or gate that they were added for (76 of 97 at lane inputs, up to 36.3 µm), and for 69 targets the new diode is no nearer than an older one.
+     - high
+     - Open in part. The stage now counts the diodes that legalization moved beyond 10 µm (38db6c6). A bounded legalization with a search for a free site near the pin is not written.
+     - the strict antenna deck on the final GDS, by hand: no gate above 220 (``runs/2026-12-23-release-1.3-signoff.rst``)
+   * - A2
+     - The rule judges distance only. Twelve targets within 10 µm of a diode are joined to it only through Metal4 or Metal5 (for example ``hold10719/A`` and ``u_lane3/in_data[42]``), so the diode does not protect them while the lower metals are etched.
+     - medium
+     - Open. Check the join layer after routing, or give the lane abstract's pins antenna values so that the top's own check and repair see these gates.
+     - the strict antenna deck, which follows the join at each metal, by hand
+   * - A3
+     - The stage's 10 µm came from ``flow/dbf/flow.mk``, which no stage hashes, so changing it would not rerun the stage. The ``setup`` stage's 0.30 ns limit has the same gap.
+     - medium
+     - Fixed for this stage in 38db6c6: the distance is set in ``flow/dbf/antenna_eco.tcl``. Open for the ``setup`` stage.
+     - the stage's stamp
+   * - A4
+     - The reroute also changed 116 nets that got no diode, 33 of them clock nets (22 µm of wire in all), while the comment said that only the diodes' nets are routed again. The stage reports no timing.
+     - low
+     - Fixed in the comment (38db6c6). Timing is left to sign-off, which reads +0.532 ns of setup against +0.546 ns before the stage.
+     - sign-off's timing
+   * - A5
+     - Lane clock pins were targets. None got a diode on this layout, since the diodes of ``lane_antennas.tcl`` stand 3.9 to 9.0 µm from those pins, but a clock net could have been changed by a stage without timing.
+     - low
+     - Fixed in 38db6c6: clock nets are left out.
+     - the stage's log
+   * - A6
+     - ``doc/spec.rst`` still called ``setup`` the last stage, no run record held the stage's first run, and the script began with a summary.
+     - low
+     - Fixed in 38db6c6 and in the run record.
+     - ``runs/2026-12-23-release-1.3-signoff.rst``

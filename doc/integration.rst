@@ -3,7 +3,7 @@ Scheldt-DBF integration
 
 ``dbf`` is the Doppler-division MIMO beamformer of the radar SoC, hardened in IHP SG13G2 for 115.2 MHz. It is a hard block of 3,807.84 × 2,986.20 µm that holds its own supply ring and grid, four instances of the hardened lane ``dbf_lane`` and their 20 SRAMs. You place it as one macro, connect its ports, clocks, resets, scan and supply, and time it with the views below. What the ports do is specified in ``doc/interface.rst``, and the arithmetic, clocking and floorplan in ``doc/spec.rst``.
 
-This is release 1.2. Both levels give SIGNOFF PASS under the kit's cell Liberty (revision 0.1.4), from one uninterrupted ``make signoff`` of commit 607b5be in a fresh clone with an empty build folder (``runs/2026-12-22-release-1.2-final-signoff.rst``). The project's own checks pass as well, flat timing among them. The figures below come from that run, except where a row names release 1.1's record, whose figures hold for this release because the RTL and scan chains have not changed. The register bridge and the shift mode of the constraints have changed since (``doc/interface.rst``, Resets; ``doc/spec.rst``, Bridge handshake). With them the lane is signed off again with the same figures, and the top is not signed off yet (``runs/2026-12-23-bridge-reset-signoff.rst``).
+This is release 1.3. Both levels give SIGNOFF PASS under the kit's cell Liberty (revision 0.1.4), built from an empty build folder, the top's last stage in a second step in the same folder (``runs/2026-12-23-release-1.3-signoff.rst``). The project's own checks pass as well, flat timing among them. The figures below come from that run, the lane's from its first step (commit af343b6) and the top's from its final layout (commit b39a027), except where a row names an earlier record, whose figures hold for this release because the lane's RTL and scan chains have not changed.
 
 Views
 -----
@@ -66,30 +66,30 @@ Each port budget counts from the mean arrival of its clock at the block's own re
      - Fast
      - Record
    * - ``clk``, the top's port registers
-     - 5.871 ns
-     - 3.750 ns
-     - 2.606 ns
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - 5.967 ns
+     - 3.825 ns
+     - 2.672 ns
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
    * - ``clk_csr``, the top's port registers
-     - 5.826 ns
-     - 3.714 ns
-     - 2.597 ns
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - 5.955 ns
+     - 3.795 ns
+     - 2.651 ns
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
    * - ``clk``, the lanes' registers inside ``dbf``
-     - 5.835 to 5.863 ns
+     - 5.942 to 5.955 ns
      - not measured
-     - 2.605 to 2.622 ns
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - 2.653 to 2.662 ns
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
    * - ``clk``, a lane alone from its own clock pin
      - 3.326 ns
      - 2.164 ns
      - 1.525 ns
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
    * - port-register skew, the top's ``clk`` ports
-     - 0.432 ns (limit 0.5)
-     - not measured
-     - not measured
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - 0.196 ns (limit 0.5)
+     - 0.149 ns
+     - 0.119 ns
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
 
 Resets
 ------
@@ -199,7 +199,7 @@ Power
 
 The supply pins are ``VDD`` and ``VSS`` on TopMetal2. They are straps 6 µm wide across the full width of the block, one of each net every 30 µm, and end on the block's own ring of TopMetal1 and TopMetal2 inside its outline. The top's grid lies on TopMetal1 and TopMetal2, and its TopMetal2 straps join the lanes' TopMetal1 supply pins. Each lane carries its own grid on Metal5 and TopMetal1. The SRAMs' array and periphery supplies are both tied to ``VDD``.
 
-The 3% static IR-drop limit a rail is shared out by the specification as 2.0% inside the lane and 1.0% at the top, which gives the whole 3% to the block and reserves no share for your grid. The measured drops are far below that split. Their sum, 0.126%, leaves 2.87% of the rail for the drop in your grid up to the block's straps, as long as the block stays at its measured figure. The top's figure was computed with every TopMetal2 strap held at the supply along its whole length, so it does not include the drop along your feed to them.
+The 3% static IR-drop limit a rail is shared out by the specification as 2.0% inside the lane and 1.0% at the top, which gives the whole 3% to the block and reserves no share for your grid. The measured drops are far below that split. Their sum, 0.113%, leaves 2.89% of the rail for the drop in your grid up to the block's straps, as long as the block stays at its measured figure. The top's figure was computed with every TopMetal2 strap held at the supply along its whole length, so it does not include the drop along your feed to them.
 
 .. list-table::
    :header-rows: 1
@@ -209,32 +209,32 @@ The 3% static IR-drop limit a rail is shared out by the specification as 2.0% in
      - Limit
      - Record
    * - static IR drop, lane, fed at its TopMetal1 pins
-     - 0.074%
+     - 0.073%
      - 2.0%
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
    * - static IR drop, top, fed at its TopMetal2 straps
-     - 0.052%
+     - 0.040%
      - 1.0%
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
    * - sum of both levels
-     - 0.126%
+     - 0.113%
      - 3.0%
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
    * - power, typical corner, sustained workload
-     - 218.59 mW, of which each lane 48.43 mW
+     - 205.20 mW, of which each lane 45.89 mW
      - none
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
 
 Power at the slow and fast corners is not measured.
 
-Hold at the fast corner is met by 1,111 delay cells at the top and 758 in each lane (release 1.1: 2,351 and 2,911), none of them at an SRAM input: the lane's SRAMs are clocked 1.8 ns ahead of the registers that write them. Flat hold at the fast corner is +0.018 ns and flat setup +0.235 ns at the slow corner. Those delay cells take about 0.96 mW of the block's 218.59 mW (0.16 mW in each lane, 0.33 mW at the top) at the typical corner on the workload, and each lane's clock network 21.25 mW.
+Hold at the fast corner is met by 1,066 delay cells at the top and 758 in each lane (release 1.1: 2,351 and 2,911), none of them at an SRAM input: the lane's SRAMs are clocked 1.8 ns ahead of the registers that write them. Flat hold at the fast corner is +0.015 ns and flat setup +0.235 ns at the slow corner. The cells of hold repair take about 0.99 mW of the block's 205.20 mW (0.14 mW in each lane, 0.41 mW at the top) at the typical corner on the workload, and each lane's clock network 20.74 mW.
 
 Routing and keep-outs
 ---------------------
 
 Both levels route their signals on Metal1 to Metal5. The abstract ``dbf.lef`` obstructs every layer from Metal1 to TopMetal2 over the whole block, so you cannot route across it. Reach its pins from outside the outline on their own layers. No halo around the block was defined or checked. Its pins lie on the outline, and its supply ring in a 20 µm margin inside it.
 
-The abstract carries no antenna values for its pins, so your antenna check cannot see the gates behind an input or the driver behind an output of ``dbf``. Put an antenna diode (``sg13g2_antennanp``) beside each input pin and beside each gate that an output drives, as the top does for its lanes (``flow/dbf/lane_antennas.tcl``).
+The abstract carries no antenna values for its pins, so your antenna check cannot see the gates behind an input or the driver behind an output of ``dbf``. Put an antenna diode (``sg13g2_antennanp``) beside each input pin and beside each gate that an output drives, as the top does for its lanes (``flow/dbf/lane_antennas.tcl``), and again after any repair that adds gates on those nets (``flow/dbf/antenna_eco.tcl``).
 
 Cell Liberty
 ------------
@@ -295,6 +295,12 @@ The two revisions have the same cells and areas. Their timing tables differ, and
      - +0.356 / +0.054
      - +0.235 / +0.018
      - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+   * - release 1.3
+     - 0.1.4
+     - +0.235 / +0.043
+     - +0.532 / +0.053
+     - +0.235 / +0.015
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
 
 Release 1.1 therefore meets timing under either revision. Under 0.1.3 it was timed with sign-off's timing group and flat timing only, the top on lane views written again under 0.1.3, and its views were not written under 0.1.3.
 
@@ -337,15 +343,15 @@ Nothing stands in ``signoff/pending``. These are met with little margin or are o
    * - Item
      - Figure
      - Record
-   * - setup at the top, slow corner
-     - +0.356 ns, after a scripted stage that took three hold-repair cells off near-critical paths (+0.077 ns without it)
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
    * - hold at the fast corner
-     - +0.043 ns in the lane, +0.054 ns at the top, +0.018 ns flat
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
-   * - ``clk_csr`` offset against ``clk``, slow corner
-     - −45 ps against a limit of 50 ps
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
-   * - port-register skew of ``clk`` at the top, slow corner
-     - 0.432 ns against 0.5 ns, after a scripted stage that delays one gated branch of the west spine
-     - ``runs/2026-12-22-release-1.2-final-signoff.rst``
+     - +0.043 ns in the lane, +0.053 ns at the top, +0.015 ns flat
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
+   * - clock slew at the top, typical corner
+     - 124.1 ps against 150 ps
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
+   * - ``scan_en`` hold in shift mode, fast corner
+     - +0.08 ns at the top, +0.14 ns in the lane
+     - ``runs/2026-12-23-release-1.3-signoff.rst``
+   * - antenna ratio of gates behind the lanes' pins
+     - not seen by sign-off; a stricter deck crediting only diodes, run by hand, finds 218.2 at most (limit 200, 220 taken as standing in that deck)
+     - ``runs/2026-12-23-release-1.3-signoff.rst``

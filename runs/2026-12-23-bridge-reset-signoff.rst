@@ -74,3 +74,5 @@ Not run
 -------
 
 The top's sign-off, the own checks (four-state reset, flat timing, targets, scan shift) on the new layouts, the views and the top's ``--release`` run. Release 1.2 (607b5be) remains the last signed-off top.
+
+Both levels were later built again from an empty build folder and signed off (``runs/2026-12-23-release-1.3-signoff.rst``).

@@ -276,3 +276,30 @@ Each row is one run of the flow; its record, where one was written, is beside th
      - 0
      - 0 (main deck), LVS clean
      - 754,072
+   * - ``2026-12-23-release-1.3-signoff``
+     - ``dbf_lane``
+     - sign-off from an empty build folder, SIGNOFF PASS (af343b6); ``--release`` PASS
+     - +0.235
+     - 0
+     - +0.043
+     - 0
+     - 0 (main deck), LVS clean
+     - 754,072; 758 delay cells
+   * - ``2026-12-23-release-1.3-signoff``
+     - ``dbf``
+     - ``setup`` layout from an empty build folder, SIGNOFF PASS (af343b6); ``--release`` PASS
+     - +0.546
+     - 0
+     - +0.053
+     - 0
+     - 0 (main deck), LVS clean
+     - 371,892 of the top's own cells
+   * - ``2026-12-23-release-1.3-signoff``
+     - ``dbf``
+     - ``antenna`` stage on that layout, SIGNOFF PASS (b39a027, 38db6c6)
+     - +0.532
+     - 0
+     - +0.053
+     - 0
+     - 0 (main deck), LVS clean
+     - 374,180 of the top's own cells; 421 diodes added

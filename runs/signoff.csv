@@ -1,18 +1,18 @@
 name,figure,value
 dbf,bench_range_bin_cycles,512
-dbf,cell_area_um2,373563
+dbf,cell_area_um2,374184
 dbf,core_area_um2,1.10797e+07
 dbf,die_area_um2,1.1371e+07
-dbf,excepted_endpoints,786
-dbf,exceptions,8
-dbf,hold_slack_ns,0.053797
+dbf,excepted_endpoints,798
+dbf,exceptions,7
+dbf,hold_slack_ns,0.052566
 dbf,max_delays_ns,48.68
 dbf,period_ns,8.68
-dbf,power_mw,218.595
-dbf,setup_slack_ns,0.356093
-dbf,synth_cells,6934
-dbf,timed_endpoints,15198
-dbf,wire_length_um,1.98837e+06
+dbf,power_mw,205.195
+dbf,setup_slack_ns,0.531636
+dbf,synth_cells,6926
+dbf,timed_endpoints,18440
+dbf,wire_length_um,2.02825e+06
 dbf_lane,bench_range_bin_cycles,512
 dbf_lane,cell_area_um2,754072
 dbf_lane,core_area_um2,2.32011e+06

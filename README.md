@@ -6,56 +6,53 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-**This checkout** mends the register bridge and times `scan_en` (commits 5ddac4f and ff647a9). An access that the port took before the `clk_csr` half saw `rst_n`, and that the `clk` half had not carried out, is now answered SLVERR with no effect, and each half of the bridge flips its toggle an edge after the registers that go with it load, so that a reset in an edge's setup window cannot publish them half-loaded (`doc/spec.rst`, Bridge handshake). Sign-off's shift mode now leaves `scan_en` free at the 40 ns clock, so its change between shift and capture is timed at both levels. The bench run `reset_clk`, the check of the bridge's registers without reset and the proof of both halves fail on the previous RTL and pass on this one; bench, coverage and mutants pass.
+**Release 1.3** is this checkout. It mends the register bridge: an access that the port took before the `clk_csr` half saw `rst_n`, and that the `clk` half had not carried out, is answered SLVERR with no effect, and each half flips its toggle an edge after the registers that go with it load, so that a reset in an edge's setup window cannot publish them half-loaded (`doc/spec.rst`, Bridge handshake). Sign-off's shift mode leaves `scan_en` free at the 40 ns clock, so its change between shift and capture is timed at both levels. A last stage on the routed top (`antenna`) puts antenna diodes at the lanes' edges again after the repair rounds. Both levels were built from an empty build folder, the top's last stage in a second step in the same folder (`runs/2026-12-23-release-1.3-signoff.rst`).
 
-- **`dbf_lane` rebuilt from an empty build folder: SIGNOFF PASS**, 29 passed; `--release`: SIGNOFF PASS, 30 passed (`runs/2026-12-23-bridge-reset-signoff.rst`). Its RTL and flow-mode constraints are unchanged, and its layout figures are release 1.2's: setup +0.235 ns, hold +0.043 ns fast, cell area 754,072 µm². In shift mode `scan_en` has +10.48 ns of setup at the slow corner (test enable of `clock_gate_104`) and +0.141 ns of hold at the fast corner (`u_reader.captured[128]`). Power over the workload run reads 45.89 mW (48.43 mW before), because that run is longer: its table loads take one more cycle of each clock an access through the mended bridge.
-- **`dbf` with the mended bridge: not signed off yet.** Its rebuild on the new lane views was in its `eco` round, after repair rounds 1 and 2, when this session ended, which ended the run. Release 1.2 (607b5be) remains the last signed-off top, with the previous bridge and shift-mode constraints; the top's figures below are that release's.
-
-**Release 1.2** is commit 607b5be, whose flow is that of this checkout; its RTL has the previous bridge, and its constraints hold `scan_en` at 1 in shift mode. It is signed off at both levels from one uninterrupted `make signoff` in a fresh clone with an empty build folder (`runs/2026-12-22-release-1.2-final-signoff.rst`, 3 h 4 min, exit status 0), and `signoff run --release` passes at both levels on its databases. It takes hold delay off at its causes: the lane's SRAMs are clocked 1.8 ns ahead of the registers that write them from legs of the ungated tree, the lane's scan chains are ordered by clock net after the tree, the top repairs hold only once its clock chains are final (after a first global route), and the final repair round at each level takes off and shortens the delay cells that hold does not need. Two scripted stages on the routed top follow: one delays early gated branches for the port-register skew, and the last takes hold-repair cells off setup paths within 0.30 ns of their limit and repairs hold again with that setup margin (`doc/spec.rst`, SRAM clocks and Hold repair).
-
-- **`dbf_lane`: SIGNOFF PASS**, 29 checks passed (the lock check among them); `signoff run signoff/dbf_lane.toml --release` on the same databases: SIGNOFF PASS, 30 passed. Delay cells 758 (release 1.1: 2,911), cell area 754,072 µm² (−35,279 µm²), power 48.43 mW (−0.36 mW), setup +0.235 ns, hold +0.043 ns at the fast corner.
-- **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by that run's views; `signoff run signoff/dbf.toml --release`: SIGNOFF PASS, 31 passed (its record check compared the figures with `runs/signoff.csv`). Delay cells 1,111 (release 1.1: 2,351), cell area 373,563 µm² (−21,867 µm²), power 218.59 mW in all (−2.63 mW), setup +0.356 ns, hold +0.054 ns at the fast corner.
-- **Own checks: PASS**: four-state reset, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.235 ns, hold +0.018 ns fast), targets, and scan shift (lane 4,794 of 4,794 flip-flops, top 22,346 of 22,346). `make views` wrote every view of both levels (`views: PASS`).
-- **Every aim of the release is met** (Aims of release 1.2, below). Without the last stage, at commit e0d2bd9, the same flow signed off in a first clean run with top setup +0.077 ns and one hold-repair buffer on a near-critical top path (`runs/2026-12-22-release-1.2-clean-signoff.rst`).
+- **`dbf_lane`: SIGNOFF PASS**, 29 checks passed; `--release`: SIGNOFF PASS, 30 passed. Its RTL and flow-mode constraints are those of release 1.2, and so are its layout figures: setup +0.235 ns, hold +0.043 ns at the fast corner, cell area 754,072 µm², 758 delay cells. Power over the workload run reads 45.89 mW (48.43 mW before), because that run is longer: every access through the mended bridge takes one more cycle of each clock.
+- **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by their views: setup +0.532 ns at the slow corner, hold +0.053 ns at the fast corner, cell area 374,180 µm², power 205.20 mW in all; `--release`: SIGNOFF PASS, 31 passed.
+- **`scan_en` in shift mode**: lane setup +10.48 ns and hold +0.14 ns, top setup +25.52 ns and hold +0.08 ns, from sign-off's shift-mode timing sessions.
+- **Antenna diodes at the lanes' edges**: a stricter copy of the kit's antenna deck, which credits only diodes, found three gates above a ratio of 220 on the top before the `antenna` stage (up to 362.9) and none after it (highest 218.2, an SRAM input inside the lane). Sign-off and the kit's own deck pass both.
+- **Own checks: PASS**: four-state reset, the bridge's registers without reset and their proof, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.235 ns, hold +0.015 ns fast), targets, and scan shift (lane 4,794 of 4,794 flip-flops, top 22,350 of 22,350). `make views` wrote every view of both levels.
+- **Release 1.2** is commit 607b5be, with the previous bridge and `scan_en` held at 1 in shift mode, signed off from one uninterrupted `make signoff` in a fresh clone (`runs/2026-12-22-release-1.2-final-signoff.rst`). To rebuild it, check out 607b5be in a fresh clone with the locked limits beside it and run `make signoff`, then `signoff run signoff/dbf_lane.toml --release` and `signoff run signoff/dbf.toml --release`. Release 1.1 is commit e3d1cd2 (`runs/2026-12-21-release-1.1-signoff.rst`) and release 1.0 commit 0198746 (`runs/2026-12-21-clean-signoff.rst`), rebuilt the same way.
 - **Power recovery** by sizing was written and tried on the lane (−0.115 mW, 0.24%) but is not in the flow. The larger lever, the clock trees' delay chains of `sg13g2_buf_16`, was measured and not changed (`runs/2026-12-22-power-recovery.rst`, Open items).
-- **Release 1.1** is commit e3d1cd2, whose flow, constraints, RTL and benches are those of c971f96, signed off under the kit's cell Liberty 0.1.4: both levels SIGNOFF PASS, also at `--release` (`runs/2026-12-21-release-1.1-signoff.rst`). To rebuild it, check out e3d1cd2 in a fresh clone with the locked limits beside it and run `make signoff`, then `signoff run signoff/dbf_lane.toml --release` and `signoff run signoff/dbf.toml --release`.
-- **Release 1.0** is commit 0198746, signed off on the platform's copy of the cell Liberty (revision 0.1.3), rebuilt the same way (`runs/2026-12-21-clean-signoff.rst`).
 - DRC runs the kit's main deck at both levels; its extra rules are left out, as `signoff` does at a release over 10,000 cells. The sign-off command is `signoff` 1.6d.
-- **RTL freeze:** the outline is fixed at 3,807.84 × 2,986.20 µm (lanes 3,327.36 × 706.86 µm), as the locked limits hold it. The lane's RTL has not changed since release 1.1 (4,794 flip-flops a lane); the top's register bridge changed after release 1.2.
+- **RTL freeze:** the outline is fixed at 3,807.84 × 2,986.20 µm (lanes 3,327.36 × 706.86 µm), as the locked limits hold it. The lane's RTL has not changed since release 1.1 (4,794 flip-flops a lane); the top's register bridge changed in release 1.3.
 
 ## Targets and results
 
-"Sign-off" figures are `signoff`'s own; "own" figures come from the project's scripts (`make own-checks`). Every figure comes from release 1.2's clean `make signoff` of 607b5be, `2026-12-22-release-1.2-final-signoff`. The rebuild of this checkout, `2026-12-23-bridge-reset-signoff`, gave the lane the same layout figures; its top is not signed off yet. Its lane, and its top up to the `skew` stage, gave the same figures as the earlier runs of that flow, whose records hold the lane's tables (`runs/2026-12-22-release-1.2-signoff.rst`).
+"Sign-off" figures are `signoff`'s own; "own" figures come from the project's scripts (`make own-checks`). Every figure comes from release 1.3's run, `2026-12-23-release-1.3-signoff`: the lane from its `make signoff` of af343b6, the top from its `antenna` layout of 38db6c6 (the same figures as b39a027's), whose flow is this checkout's.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, lane | ≥ 0 ns at the slow corner (0.25 ns uncertainty, 5% OCV) | +0.235 ns (compensator multiply), sign-off | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Hold, lane | ≥ 0 ns at every corner | +0.043 ns fast, +0.279 ns slow, sign-off | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Setup, top | ≥ 0 ns | +0.356 ns at the slow corner (`cube_tvalid` to the gating check of `clock_gate_41`), sign-off (lanes by their views) | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Hold, top | ≥ 0 ns | +0.054 ns fast, +0.262 ns slow, sign-off | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Clock skew across levels | ≤ 300 ps between the mean arrivals of top and lane registers | 36 ps slow, 16 ps fast, own | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Flat timing, every lane port | budgets of `doc/spec.rst` | every port of all four lanes meets setup and hold, slow and fast, func and shift, own | `runs/2026-12-22-release-1.2-final-signoff.rst`, `doc/generated/flat_timing.rst` |
-| Flat timing, whole design | ≥ 0 ns | setup +0.235 ns slow; hold +0.208 ns slow, +0.018 ns fast, own | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| SRAM read paths and SRAM input hold (review R6) | ≥ 0 ns | read +2.670 ns slow, input hold +0.375 ns fast, flat, own | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| SRAM input slew | ≤ 0.595 ns at the slow corner (the SRAMs' Liberty) | 0.419 ns, corner-turn SRAM `A_DIN[0]`, sign-off | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Clock offset `clk_csr` to `clk` | ≤ 50 ps between the mean arrivals of their port registers | −45 ps slow, −36 ps typical, −9 ps fast, own | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Port-register skew | ≤ 0.5 ns at the slow corner | lane 0.334 ns, top 0.432 ns, sign-off | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Clock slew | ≤ 150 ps at the typical corner | lane 96.6 ps, top 66.6 ps, sign-off | `runs/2026-12-22-release-1.2-final-signoff.rst` |
+| Setup, lane | ≥ 0 ns at the slow corner (0.25 ns uncertainty, 5% OCV) | +0.235 ns (compensator multiply), sign-off | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Hold, lane | ≥ 0 ns at every corner | +0.043 ns fast, +0.279 ns slow, sign-off | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Setup, top | ≥ 0 ns | +0.532 ns at the slow corner (`u_merger.frame_cycle[0]` to `u_merger.pc_tdata[49]`), sign-off (lanes by their views) | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Hold, top | ≥ 0 ns | +0.053 ns fast, +0.240 ns slow, sign-off | `runs/2026-12-23-release-1.3-signoff.rst` |
+| `scan_en` in shift mode | ≥ 0 ns | lane +10.48 ns setup, +0.14 ns hold; top +25.52 ns setup, +0.08 ns hold; sign-off's shift-mode sessions | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Clock skew across levels | ≤ 300 ps between the mean arrivals of top and lane registers | 25 ps slow, 19 ps fast, own | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Flat timing, every lane port | budgets of `doc/spec.rst` | every port of all four lanes meets setup and hold, slow and fast, func and shift, own | `runs/2026-12-23-release-1.3-signoff.rst`, `doc/generated/flat_timing.rst` |
+| Flat timing, whole design | ≥ 0 ns | setup +0.235 ns slow; hold +0.190 ns slow, +0.015 ns fast, own | `runs/2026-12-23-release-1.3-signoff.rst` |
+| SRAM read paths and SRAM input hold (review R6) | ≥ 0 ns | read +2.670 ns slow, input hold +0.375 ns fast, flat, own | `runs/2026-12-23-release-1.3-signoff.rst` |
+| SRAM input slew | ≤ 0.595 ns at the slow corner (the SRAMs' Liberty) | 0.419 ns, corner-turn SRAM `A_DIN[0]`, sign-off | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Clock offset `clk_csr` to `clk` | ≤ 50 ps between the mean arrivals of their port registers | −13 ps slow, −31 ps typical, −21 ps fast, own | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Port-register skew | ≤ 0.5 ns at the slow corner | lane 0.334 ns, top 0.196 ns, sign-off | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Clock slew | ≤ 150 ps at the typical corner | lane 96.6 ps, top 124.1 ps, sign-off | `runs/2026-12-23-release-1.3-signoff.rst` |
 | Range bin interval | ≤ 512 cycles | 512 | bench `workload` |
 | Cube port to SRAM write | ≤ 5 cycles | 5 (RTL assertions, and own check on the netlists) | bench, `make check-targets` |
 | Lane output register to `pc_tdata` | ≤ 5 cycles | 2 with the sink ready (RTL assertion, and own check) | bench, `make check-targets` |
-| Lane utilization at start | 56% | 56.0% at floorplan, 62.5% routed | `runs/2026-12-22-release-1.2-final-signoff.rst` |
+| Lane utilization at start | 56% | 56.0% at floorplan, 62.5% routed | `runs/2026-12-23-release-1.3-signoff.rst` |
 | Channels between lanes | ≤ 40 µm | 37.80 µm | `make check-targets` |
-| Die | rectangle, aspect 1.0 to 1.3, fixed at RTL freeze | 3,807.84 × 2,986.20 µm, 1.275; sign-off's die area goal passes at both levels | `runs/2026-12-22-release-1.2-final-signoff.rst` |
+| Die | rectangle, aspect 1.0 to 1.3, fixed at RTL freeze | 3,807.84 × 2,986.20 µm, 1.275; sign-off's die area goal passes at both levels | `runs/2026-12-23-release-1.3-signoff.rst` |
 | Pin sides | cube south, pc north, the rest west | as required | `make check-targets` |
-| DRC and LVS | no marker, clean | 0 markers (main deck) and LVS clean at both levels | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Static IR drop | ≤ 3% (lane 2.0%, top 1.0%) | lane 0.074%, top 0.052%, sum 0.126% | `runs/2026-12-22-release-1.2-final-signoff.rst`, `make check-targets` |
-| Power | (reported) | 218.59 mW in all, each lane 48.43 mW, typical corner, workload run | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Scan | 8 chains a level, every flip-flop on a chain | lane 4,794 of 4,794, top 22,346 of 22,346 through all four lanes, shifted in simulation | `make check-scan` |
-| Lane size | 20,000 cells planned | 35,364 logic cells | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Top size | 12,000 cells planned | 6,584 logic cells | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Bench coverage | 90% lines and branches | lane 99.6% and 99.3%, top 99.9% and 99.6% | `runs/2026-12-22-release-1.2-final-signoff.rst` |
-| Mutants | 85% of 30, 70% of 20 in control | lane 28 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `runs/2026-12-22-release-1.2-final-signoff.rst` |
+| DRC and LVS | no marker, clean | 0 markers (main deck) and LVS clean at both levels | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Antennas | kit's rules | sign-off passes at both levels; a stricter deck crediting only diodes finds no gate above 220 (highest 218.2), by hand | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Static IR drop | ≤ 3% (lane 2.0%, top 1.0%) | lane 0.073%, top 0.040%, sum 0.113% | `runs/2026-12-23-release-1.3-signoff.rst`, `make check-targets` |
+| Power | (reported) | 205.20 mW in all, each lane 45.89 mW, typical corner, workload run | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Scan | 8 chains a level, every flip-flop on a chain | lane 4,794 of 4,794, top 22,350 of 22,350 through all four lanes, shifted in simulation | `make check-scan` |
+| Lane size | 20,000 cells planned | 35,364 logic cells | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Top size | 12,000 cells planned | 6,574 logic cells | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Bench coverage | 90% lines and branches | lane 99.6% and 99.3%, top 99.9% and 99.6% | `runs/2026-12-23-release-1.3-signoff.rst` |
+| Mutants | 85% of 30, 70% of 20 in control | lane 29 of 30 and 19 of 20, top 28 of 30 and 18 of 20 | `runs/2026-12-23-release-1.3-signoff.rst` |
 
 ### Aims of release 1.2
 
@@ -80,7 +77,7 @@ The test command of continuous integration is `.ci/run`, which runs `make ci`: t
 
 | Command | What it does |
 |---|---|
-| `make signoff` | every level from its sources: the lane to GDS with three repair rounds and its views, then its sign-off beside the top's flow on those views, the top's sign-off, the own checks and the hand-off views, ending with one line for each; threads pinned (flow 8, lane sign-off 6, top sign-off 12); 2 h 17 min for release 1.1 on 15 cores shared with another flow (`runs/2026-12-21-release-1.1-signoff.rst`); release 1.2's clean run took 3 h 4 min, its lane 93 minutes to its views |
+| `make signoff` | every level from its sources: the lane to GDS with three repair rounds and its views, then its sign-off beside the top's flow on those views, the top's sign-off, the own checks and the hand-off views, ending with one line for each; threads pinned (flow 8, lane sign-off 6, top sign-off 12); 2 h 17 min for release 1.1 on 15 cores shared with another flow (`runs/2026-12-21-release-1.1-signoff.rst`); release 1.2's clean run took 3 h 4 min, its lane 93 minutes to its views; release 1.3's took 2 h 30 min from an empty build folder on an idle machine, its lane 75 minutes |
 | `make hold-cells [HOLD_ROOT=CHECKOUT]` | every hold delay cell of a signed-off build by endpoint class, with its slack at both corners, area and power, and the cells on near-critical setup paths |
 | `make layouts` | both levels to GDS without sign-off |
 | `make views` | the hand-off views of both levels in `build/views` (`doc/integration.rst`) |
@@ -94,32 +91,32 @@ The test command of continuous integration is `.ci/run`, which runs `make ci`: t
 
 ## Surviving mutants
 
-No test catches these mutants of the release 1.1 and 1.2 sign-off runs. Top 27 and lane 17 can be seen at the ports with data that the bench does not hold, and stay as listed misses; none of the others can be seen at the ports in a mode that the specification allows. The design was not changed to remove any of them.
+No test catches these mutants of release 1.3's sign-off run. Top 27 can be seen at the ports with data that the bench does not hold, and stays a listed miss; none of the others can be seen at the ports in a mode that the specification allows. Lane 17 (bit 6 of the comparison that sends a table write to the geometry table), which survived release 1.2's run, was proved equivalent by this run's mutant check with the same RTL and bench. The design was not changed to remove any of them.
 
 | Level, mutant | Change | Why no test catches it |
 |---|---|---|
 | lane 15 | `rtl/dbf_reset_sync.sv:25`, `scan_mode` inverted in the reset synchronizer's bypass | In functional mode lane 0 leaves reset two edges early, while the top's registers on the same reset still hold every lane strobe low; in scan mode the change is seen only through the scan chains, which the RTL does not have. |
-| lane 17 (release 1.2's run) | `rtl/dbf_tables.sv:44`, bit 6 of the comparison that sends a table write to the geometry table inverted | Every one of the bench's twelve tests passes with it (sign-off's mutated model, `+signoff_mutant=17`, seeds 1 and 2). Release 1.1's run counted it as caught with the same RTL and bench; why was not traced. No case has been added for it: a listed miss. |
 | lane 95 | `rtl/dbf_compensator.sv:99`, `advance` stuck at 1 for the Doppler label | Equivalent at the ports: the beamformer reads the label only at a cell's point 0, and the points behind it always belong to the same cell. |
 | top 13 | `rtl/dbf_reset_sync.sv:14`, lane 0's synchronizer stage never reset | Lane 0 leaves reset one edge early, in which no lane strobe rises; scan mode bypasses the register. |
 | top 27 | `rtl/dbf_grouper.sv:188`, lane 2's upper sum bit 8 (sum bit 19) stuck at 1 when the lower part gives no carry | The first receiver of every sum adds to 0 with no carry, so every sub-band's sum gains 2^19 unless it already holds bit 19, and the smallest sum stays the smallest unless two sub-bands of a cell lie on either side of 2^19 less than 2^19 apart. The bench's cells have all four sums below 2^19, or, in its full-scale cells, only the empty sub-band below it and far from the others. A cell with two loud sub-bands near 2^19 would show it. No case has been added for it: a listed miss. |
 | top 90 | `rtl/dbf_lane_output.sv:37`, lane 0's output `slot` never reset | Equivalent at the ports: the register copies `out_slot` on every edge and counts only with a queue level that reset holds at 0. |
-| top 102 | `rtl/dbf_reader.sv:93`, lane 3's reader `slot` never reset | Equivalent at the ports: the edge that starts the reader also loads the counter, and while idle it reaches only invalid points, whose samples are 0. |
+| top 104 | `rtl/dbf_reader.sv:93`, lane 3's reader `slot` never reset | Equivalent at the ports: the edge that starts the reader also loads the counter, and while idle it reaches only invalid points, whose samples are 0. |
 
 ## Open items
 
-- **The top is not signed off with the mended bridge and the new shift mode.** Run `make signoff` (about 3 h 5 min on an idle machine) and `signoff run signoff/dbf.toml --release`; its `scan_en` figures in shift mode, the own checks on the new layouts and the views follow from that run. The lane is done (`runs/2026-12-23-bridge-reset-signoff.rst`).
 - **The bridge's reset-window behaviour is shown by structure and proof, not by simulation:** RTL simulation cannot put a reset inside an edge's setup window. `make check-bridge-reset` lists the registers without reset that sample a reset register, with their reasons, and `make check-bridge-publish` proves that no request or response loads at the edge where its toggle flips; the argument that a reset in between cancels the flip is the spec's, not a check's. No bench run aims at an access taken at the very `clk_csr` edge at which that half sees `rst_n` (review finding B2); the review's own simulation showed it answered SLVERR.
-- **The `setup` stage's review findings T1 to T5 are open** (`doc/design_review.rst`): the repair inside the stage times moved loads on their driver's old extraction, the stage skips the output-wire guard of the hold recovery, its comment overstates what the round's last hold repair does, and its name match would take any cell named `hold*`. Sign-off of release 1.2's layout covers the result. The stage also judges hold-repair buffers that act as repeaters: `hold10242` drove a 551 µm wire, which its driver now carries.
-- **Hold at the fast corner is thin in flat timing:** +0.018 ns (lanes alone +0.043 ns, top alone +0.054 ns). Release 1.1 had +0.052 ns flat.
+- **The antenna stage's review findings A1 and A2 are open** (`doc/design_review.rst`): legalization moved 130 of its 421 diodes more than 10 µm from their pin or gate (up to 36.3 µm), and the stage judges distance, not the metal at which a diode joins its gate. The strict deck, run by hand, finds no gate above 220 on the result, but it is in neither sign-off nor the own checks. The lasting fix is antenna values on the lane abstract's pins, so that the top's own antenna check and repair see these gates.
+- **The `setup` stage's limit (0.30 ns) is set in `flow/dbf/flow.mk`**, which no stage hashes, so changing it does not rerun the stage.
+- **The `setup` stage's review findings T1 to T5 are open** (`doc/design_review.rst`): the repair inside the stage times moved loads on their driver's old extraction, the stage skips the output-wire guard of the hold recovery, its comment overstates what the round's last hold repair does, and its name match would take any cell named `hold*`. Sign-off of release 1.3's layout covers the result. The stage also judges hold-repair buffers that act as repeaters: `hold10242` drove a 551 µm wire, which its driver now carries.
+- **Hold at the fast corner is thin in flat timing:** +0.015 ns (lanes alone +0.043 ns, top alone +0.053 ns). Release 1.2 had +0.018 ns and release 1.1 +0.052 ns flat.
 - **Power recovery** by sizing was written and tried on the lane only: 0.115 mW a lane (`runs/2026-12-22-power-recovery.rst`), and is not in the flow. The power lies in the clock trees, whose buffers are all `sg13g2_buf_16`. In sign-off's instance power of the clean run (`runs/2026-12-22-release-1.2-clean-signoff.rst`), the tree builder's delay chains (`delaybuf_*`) take 4.96 mW at the top (230 stages) and 3.59 mW in each lane (159), 19.3 mW of the 218.61 mW in all, and the other tree buffers 8.67 mW at the top and 16.36 mW in each lane. In a timing session on the top's layout, the top's chains swapped to `sg13g2_buf_8` read about 2.2 mW less clock power at the default activity and moved the registers 0.13 ns later at the slow corner. No flow builds such chains yet; they change the insertion delays that balance the two levels and `clk_csr` against `clk`, so both levels and the balance would have to be built and signed off again.
-- **The port-skew stage measures against all `clk` registers and sets its stages by a fixed delay** (review findings S1 to S5 in `doc/design_review.rst`); sign-off's own port-skew check (0.432 ns) covers release 1.2. Its measure should follow sign-off's port registers and be repeated after each stage.
-- **The hold recovery's own checks are partial** (review findings P2, P3, P13 and P14 in `doc/design_review.rst`): the merged nets of removed cells are judged by sign-off only, and the fanout and do-not-touch guards of 2a74c2e are not in the flow. Release 1.2's sign-off found no slew, capacitance or fanout miss.
+- **The port-skew stage measures against all `clk` registers and sets its stages by a fixed delay** (review findings S1 to S5 in `doc/design_review.rst`); sign-off's own port-skew check (0.196 ns at the top) covers release 1.3. Its measure should follow sign-off's port registers and be repeated after each stage.
+- **The hold recovery's own checks are partial** (review findings P2, P3, P13 and P14 in `doc/design_review.rst`): the merged nets of removed cells are judged by sign-off only, and the fanout and do-not-touch guards of 2a74c2e are not in the flow. Release 1.3's sign-off found no slew, capacitance or fanout miss.
 - **The compensator's multiply leads the lane:** `u_compensator.sample_q` to `product_qc_7`, +0.235 ns at sign-off. It is a 16 × 16 multiply in one stage; it was not restructured.
 - **No shared clock path across levels:** the lanes' branch and the top's registers share no clock path (review finding C5), so the derates get no reconvergence credit on the crossings; the hold repair pays for it, and the top's scripted change keeps 0.10 ns more hold room at every lane input for it.
 - The spines are 220 and 260 µm wide against the plan's 150 and 100, and the die aspect is 1.275 against a limit of 1.3. Review findings W2 to W5 (spine widths, the merger's multiplexer at the north end, a shared ingest bus) stay open: the outline is fixed at RTL freeze, and the top meets timing without them.
 - The lane is 1.8 times the planned 20,000 cells; no function was cut or added to move it.
-- **Surviving mutants top 27 and lane 17** need bench cases that the testbench does not hold yet (Surviving mutants).
+- **Surviving mutant top 27** needs a bench case that the testbench does not hold yet (Surviving mutants).
 - The first repair round at each level sizes the buffers that it adds on wire-load models (EST-0027); later rounds size them on sign-off's extraction.
 
 ## Documents
