@@ -63,7 +63,16 @@ Stage ends of the first run, from the stamps:
 Antenna diodes at the lanes' edges
 ----------------------------------
 
-The lane's abstract has no antenna values, so neither the flow's ``check_antennas`` nor sign-off sees a gate behind a lane pin. The top places its diodes before global routing, and the hold repairs after routing then insert delay cells on those nets. A copy of the kit's antenna deck that gives no credit to a driver, only to a diode (run with ``klayout -b -r strict.drc -rd threads=2`` from the kit's ``antenna.drc``, edited at run time outside the repository), was run on the top's GDS, lanes merged. On af343b6's layout it found three top-level gates above a ratio of 220, all hold delay cells that the repair had put on lane nets after the diodes.
+The lane's abstract has no antenna values, so neither the flow's ``check_antennas`` nor sign-off sees a gate behind a lane pin. The top places its diodes before global routing, and the hold repairs after routing then insert delay cells on those nets. A copy of the kit's antenna deck that gives no credit to a driver, only to a diode (run with ``klayout -b -r strict.drc -rd threads=2`` from the kit's ``antenna.drc``, edited at run time outside the repository), was run on the top's GDS, lanes merged. The copy is made and run so:
+
+.. code-block:: text
+
+   D=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+   sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+       -e "s|^ *script_dir = .*|script_dir = '$D'|" $D/antenna.drc > strict.drc
+   klayout -b -r strict.drc -rd threads=2 -rd input=6_final.gds -rd topcell=dbf -rd report=antenna.lyrdb
+
+On af343b6's layout it found three top-level gates above a ratio of 220, all hold delay cells that the repair had put on lane nets after the diodes.
 
 .. code-block:: text
 

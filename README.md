@@ -11,7 +11,7 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 - **`dbf_lane`: SIGNOFF PASS**, 29 checks passed; `--release`: SIGNOFF PASS, 30 passed. Its RTL and flow-mode constraints are those of release 1.2, and so are its layout figures: setup +0.235 ns, hold +0.043 ns at the fast corner, cell area 754,072 µm², 758 delay cells. Power over the workload run reads 45.89 mW (48.43 mW before), because that run is longer: every access through the mended bridge takes one more cycle of each clock.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by their views: setup +0.532 ns at the slow corner, hold +0.053 ns at the fast corner, cell area 374,180 µm², power 205.20 mW in all; `--release`: SIGNOFF PASS, 31 passed.
 - **`scan_en` in shift mode**: lane setup +10.48 ns and hold +0.14 ns, top setup +25.52 ns and hold +0.08 ns, from sign-off's shift-mode timing sessions.
-- **Antenna diodes at the lanes' edges**: a stricter copy of the kit's antenna deck, which credits only diodes, found three gates above a ratio of 220 on the top before the `antenna` stage (up to 362.9) and none after it (highest 218.2, an SRAM input inside the lane). Sign-off and the kit's own deck pass both.
+- **Antenna diodes at the lanes' edges**: a stricter copy of the kit's antenna deck, which credits only diodes, found three gates above a ratio of 220 on the top before the `antenna` stage (up to 362.9) and none after it (highest 218.2, an SRAM input inside the lane; highest top gate 204.3). Sign-off's antenna check passes both layouts. The strict deck is run by hand, not by `make`.
 - **Own checks: PASS**: four-state reset, the bridge's registers without reset and their proof, flat timing (every port of all four lanes, slow and fast, func and shift; whole design setup +0.235 ns, hold +0.015 ns fast), targets, and scan shift (lane 4,794 of 4,794 flip-flops, top 22,350 of 22,350). `make views` wrote every view of both levels.
 - **Release 1.2** is commit 607b5be, with the previous bridge and `scan_en` held at 1 in shift mode, signed off from one uninterrupted `make signoff` in a fresh clone (`runs/2026-12-22-release-1.2-final-signoff.rst`). To rebuild it, check out 607b5be in a fresh clone with the locked limits beside it and run `make signoff`, then `signoff run signoff/dbf_lane.toml --release` and `signoff run signoff/dbf.toml --release`. Release 1.1 is commit e3d1cd2 (`runs/2026-12-21-release-1.1-signoff.rst`) and release 1.0 commit 0198746 (`runs/2026-12-21-clean-signoff.rst`), rebuilt the same way.
 - **Power recovery** by sizing was written and tried on the lane (−0.115 mW, 0.24%) but is not in the flow. The larger lever, the clock trees' delay chains of `sg13g2_buf_16`, was measured and not changed (`runs/2026-12-22-power-recovery.rst`, Open items).
