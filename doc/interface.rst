@@ -107,7 +107,7 @@ Cube stream
 
 A range bin is 512 beats. Beat *j* holds receiver *j*/32 and Doppler bins 4(*j* mod 32) to 4(*j* mod 32)+3. Sample *i* of a beat (0 to 3) is in bits 32\ *i*\ +31 to 32\ *i*; its I part is the lower 16 bits and its Q part the upper 16, both two's complement. ``cube_tlast`` marks beat 511 and ``cube_tuser`` marks beat 0 of the first range bin of a frame.
 
-The block holds ``cube_tready`` low while ``rst_n`` is asserted and for two cycles after its release. At a range-bin boundary, and while the distributor synchronizes or drops, ``cube_tready`` is high only when ``CONTROL.ENABLE`` is 1 and the lane under the lane pointer has a free half (a credit, or a half kept from a discarded range bin). Within a range bin ``cube_tready`` stays high. The source may insert any number of idle cycles between beats.
+The block holds ``cube_tready`` low while ``rst_n`` is asserted and for two cycles after its release. At a range-bin boundary, and while the distributor synchronizes or drops, ``cube_tready`` is high only when ``CONTROL.ENABLE`` is 1 and the lane under the lane pointer has a free half (a credit, or a half kept from a discarded range bin). While ``CONTROL.ENABLE`` stays 1, ``cube_tready`` is high at a boundary whenever that lane has a free half: in the cycle after the last beat of a range bin is accepted, it already looks at the next lane, so the next range bin's beat 0 can follow at once. Every lane has two free halves after ``rst_n``, so the first eight range bins after it pass their boundaries without an idle cycle, whatever ``pc_tready`` does. Within a range bin ``cube_tready`` stays high. The source may insert any number of idle cycles between beats.
 
 Framing
 ~~~~~~~

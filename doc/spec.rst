@@ -374,4 +374,4 @@ Sizing
 Verification
 ------------
 
-The model runs on its own cases (``make model-test``). The top-level testbench checks every output word against the model by its ``pc_tuser``. Its runs are the sustained workload, random gaps and backpressure, register and table accesses, framing errors, and each reset alone in mid-traffic with an access in the first cycle after the reset ends. The latency bounds stand as assertions in the RTL.
+The model runs on its own cases (``make model-test``). The top-level testbench checks every output word against the model by its ``pc_tuser``. Its runs are the sustained workload, random gaps and backpressure, register and table accesses, framing errors, and each reset alone in mid-traffic with an access in the first cycle after the reset ends. In every run that sets ``CONTROL.ENABLE`` once and starts with whole range bins, the bench checks that ``cube_tready`` is high when beat 0 of each of the first eight range bins after ``rst_n`` is presented, since each of them has a free half in its lane (``doc/interface.rst``, Cube stream). The ``lanes`` run stalls the sink 1,500 cycles after its first beat, so that lanes 0 and 1 still hold both halves when range bins 5 and 6 end, while lanes 2 and 3, which take range bins 6 and 7, hold one each: a boundary that judged the lane before the current one, not the next, would stall there. The latency bounds stand as assertions in the RTL.

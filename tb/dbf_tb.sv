@@ -214,6 +214,9 @@ module dbf_tb;
   bit replacement_bins [int];
   int csr_epoch;
   int bridge_accesses;
+  int control_writes;
+  bit control_enable;
+  int leading_bins;
   logic [15:0] table_shadow [LANES][ENTRIES];
 
   // Source and sink behaviour
@@ -884,6 +887,8 @@ module dbf_tb;
 
   task automatic write_control(input logic [31:0] value);
     expect_write(ADDRESS_CONTROL, value, OKAY, "CONTROL");
+    control_writes++;
+    control_enable = value[0];
   endtask
 
   // Load a table set into the four lanes
@@ -1048,6 +1053,7 @@ module dbf_tb;
       int repeats;
       int code;
       bit clean;
+      bit free_half;
       longint target;
       record = segment_records[index];
       first = int'(record[8:0]);
@@ -1058,6 +1064,16 @@ module dbf_tb;
       code = int'(record[55:48]);
       presented_segment = index;
       presented_beat = 0;
+
+      // Every lane has two halves after rst_n, so the first eight range bins each find a free half in their
+      // lane. At each of their boundaries cube_tready must be high as soon as beat 0 is presented, whatever
+      // the sink does. This holds for a run whose only CONTROL write set ENABLE, before any reset after the
+      // first and while every segment so far was a whole range bin.
+      free_half = clean && index >= 2 && index <= 2 * LANES && leading_bins == index - 1 && section == 0
+                  && csr_epoch == 0 && control_writes == 1 && control_enable;
+      if (clean && leading_bins == index - 1) begin
+        leading_bins = index;
+      end
 
       // Stop for the test at a mark
       if (code == MARK_PAUSE || code == MARK_DRAIN) begin
@@ -1120,6 +1136,11 @@ module dbf_tb;
             ready = cube_tready;
             if (clean && i > 0 && !ready && rst_n && clk_since_reset >= 2) begin
               fail($sformatf("cube_tready low within a range bin, segment %0d beat %0d", index, beat));
+            end
+            if (free_half && i == 0 && !ready) begin
+              fail($sformatf("cube_tready low before range bin %0d after rst_n, with a free half in lane %0d", index - 1,
+                             (index - 1) % LANES));
+              free_half = 1'b0;
             end
             clk_step();
           end while (!ready);
@@ -2304,6 +2325,9 @@ module dbf_tb;
     after_aligned = 1'b0;
     csr_epoch = 0;
     bridge_accesses = 0;
+    control_writes = 0;
+    control_enable = 1'b0;
+    leading_bins = 0;
     beats_accepted = 0;
     round = -1;
     clear_shadow();
