@@ -303,3 +303,21 @@ Each row is one run of the flow; its record, where one was written, is beside th
      - 0
      - 0 (main deck), LVS clean
      - 374,180 of the top's own cells; 421 diodes added
+   * - ``2026-12-24-boundary-check``
+     - ``dbf_lane``
+     - sign-off from an empty build folder with the boundary check in the bench, SIGNOFF PASS (955d8c3); ``--release`` PASS
+     - +0.235
+     - 0
+     - +0.043
+     - 0
+     - 0 (main deck), LVS clean
+     - 754,072; 758 delay cells
+   * - ``2026-12-24-boundary-check``
+     - ``dbf``
+     - ``antenna`` layout from an empty build folder with the boundary check in the bench, SIGNOFF PASS (955d8c3); ``--release`` PASS
+     - +0.532
+     - 0
+     - +0.053
+     - 0
+     - 0 (main deck), LVS clean
+     - 374,180 of the top's own cells; 421 diodes added

@@ -6,7 +6,9 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Status
 
-**Release 1.3** is this checkout. It mends the register bridge: an access that the port took before the `clk_csr` half saw `rst_n`, and that the `clk` half had not carried out, is answered SLVERR with no effect, and each half flips its toggle an edge after the registers that go with it load, so that a reset in an edge's setup window cannot publish them half-loaded (`doc/spec.rst`, Bridge handshake). Sign-off's shift mode leaves `scan_en` free at the 40 ns clock, so its change between shift and capture is timed at both levels. A last stage on the routed top (`antenna`) puts antenna diodes at the lanes' edges again after the repair rounds. Both levels were built from an empty build folder, the top's last stage in a second step in the same folder (`runs/2026-12-23-release-1.3-signoff.rst`).
+**Release 1.3** is commit 35456b8, and this checkout is release 1.3 with one more bench check (955d8c3): `cube_tready` must be high when beat 0 of each of the first eight range bins after `rst_n` is presented, since each finds a free half in its lane (`doc/interface.rst`, Cube stream). It catches a distributor that looks ahead at the wrong lane (Faults outside sign-off's draw). No RTL, constraint or flow changed. Both levels were built again from an empty build folder at 955d8c3 and signed off with the new bench; every figure of sign-off and the own checks below is release 1.3's to the last digit (`runs/2026-12-24-boundary-check.rst`). The `scan_en` shift-mode figures and the strict antenna deck, both run by hand, were not run again.
+
+Release 1.3 mends the register bridge: an access that the port took before the `clk_csr` half saw `rst_n`, and that the `clk` half had not carried out, is answered SLVERR with no effect, and each half flips its toggle an edge after the registers that go with it load, so that a reset in an edge's setup window cannot publish them half-loaded (`doc/spec.rst`, Bridge handshake). Sign-off's shift mode leaves `scan_en` free at the 40 ns clock, so its change between shift and capture is timed at both levels. A last stage on the routed top (`antenna`) puts antenna diodes at the lanes' edges again after the repair rounds. Both levels were built from an empty build folder, the top's last stage in a second step in the same folder (`runs/2026-12-23-release-1.3-signoff.rst`).
 
 - **`dbf_lane`: SIGNOFF PASS**, 29 checks passed; `--release`: SIGNOFF PASS, 30 passed. Its RTL and flow-mode constraints are those of release 1.2, and so are its layout figures: setup +0.235 ns, hold +0.043 ns at the fast corner, cell area 754,072 µm², 758 delay cells. Power over the workload run reads 45.89 mW (48.43 mW before), because that run is longer: every access through the mended bridge takes one more cycle of each clock.
 - **`dbf`: SIGNOFF PASS**, 30 checks passed, with the four lanes by their views: setup +0.532 ns at the slow corner, hold +0.053 ns at the fast corner, cell area 374,180 µm², power 205.20 mW in all; `--release`: SIGNOFF PASS, 31 passed.
@@ -20,7 +22,7 @@ Scheldt-DBF is the Doppler-division MIMO beamformer of an automotive imaging rad
 
 ## Targets and results
 
-"Sign-off" figures are `signoff`'s own; "own" figures come from the project's scripts (`make own-checks`). Every figure comes from release 1.3's run, `2026-12-23-release-1.3-signoff`: the lane from its `make signoff` of af343b6, the top from its `antenna` layout of 38db6c6 (the same figures as b39a027's), whose flow is this checkout's.
+"Sign-off" figures are `signoff`'s own; "own" figures come from the project's scripts (`make own-checks`). Every figure comes from release 1.3's run, `2026-12-23-release-1.3-signoff`: the lane from its `make signoff` of af343b6, the top from its `antenna` layout of 38db6c6 (the same figures as b39a027's), whose flow is this checkout's. Run `2026-12-24-boundary-check` rebuilt both levels at 955d8c3, with this checkout's bench, and gave every sign-off and own-check figure again; the hand-run `scan_en` and strict antenna figures were not repeated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -102,6 +104,14 @@ No test catches these mutants of release 1.3's sign-off run. Top 27 can be seen 
 | top 90 | `rtl/dbf_lane_output.sv:37`, lane 0's output `slot` never reset | Equivalent at the ports: the register copies `out_slot` on every edge and counts only with a queue level that reset holds at 0. |
 | top 104 | `rtl/dbf_reader.sv:93`, lane 3's reader `slot` never reset | Equivalent at the ports: the edge that starts the reader also loads the counter, and while idle it reaches only invalid points, whose samples are 0. |
 
+## Faults outside sign-off's draw
+
+One-line faults that are not in sign-off's draw of mutants, and the test that catches each. The design was not changed for them.
+
+| Change | Test that catches it | Run |
+|---|---|---|
+| `rtl/dbf_distributor.sv:194`, `room_next` judged on lane `pointer_next - 1` in place of `pointer_next + 1` | bench, every run that sets `CONTROL.ENABLE` once: `cube_tready` high when beat 0 of each of the first eight range bins after `rst_n` is presented. The `lanes` run fails: its sink stall keeps lanes 0 and 1 full when range bins 5 and 6 end, so range bins 6 and 7 wait a cycle. | `runs/2026-12-24-boundary-check.rst` |
+
 ## Open items
 
 - **The bridge's reset-window behaviour is shown by structure and proof, not by simulation:** RTL simulation cannot put a reset inside an edge's setup window. `make check-bridge-reset` lists the registers without reset that sample a reset register, with their reasons, and `make check-bridge-publish` proves that no request or response loads at the edge where its toggle flips; the argument that a reset in between cancels the flip is the spec's, not a check's. No bench run aims at an access taken at the very `clk_csr` edge at which that half sees `rst_n` (review finding B2); the review's own simulation showed it answered SLVERR.
@@ -116,6 +126,7 @@ No test catches these mutants of release 1.3's sign-off run. Top 27 can be seen 
 - **No shared clock path across levels:** the lanes' branch and the top's registers share no clock path (review finding C5), so the derates get no reconvergence credit on the crossings; the hold repair pays for it, and the top's scripted change keeps 0.10 ns more hold room at every lane input for it.
 - The spines are 220 and 260 µm wide against the plan's 150 and 100, and the die aspect is 1.275 against a limit of 1.3. Review findings W2 to W5 (spine widths, the merger's multiplexer at the north end, a shared ingest bus) stay open: the outline is fixed at RTL freeze, and the top meets timing without them.
 - The lane is 1.8 times the planned 20,000 cells; no function was cut or added to move it.
+- **The boundary rule's second half is checked at the first eight boundaries after `rst_n` only:** there the bench knows every lane's free halves from the ports. Later, a lane frees a half when it reads it for the last time (`in_free`, inside the block), so the bench does not judge whether `cube_tready` rose as soon as it could. A look-ahead at the wrong lane that accepted a beat into a full lane would need a lane that frees its halves before the lane dealt a range bin earlier, which no bench run produces.
 - **Surviving mutant top 27** needs a bench case that the testbench does not hold yet (Surviving mutants).
 - The first repair round at each level sizes the buffers that it adds on wire-load models (EST-0027); later rounds size them on sign-off's extraction.
 
