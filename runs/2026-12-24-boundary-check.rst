@@ -49,7 +49,7 @@ The faulty copy's ``lanes`` run, from its log:
    ERROR cycle 11706: cube_tready low before range bin 7 after rst_n, with a free half in lane 3
    cycle 11708: range bin accepted from segment 8 (cube 7)
 
-Range bins 6 and 7 arrive one cycle late, 513 cycles after the one before; with the checkout's RTL they follow at 512.
+Range bins 6 and 7 arrive one cycle late, 513 cycles after the one before; with the checkout's RTL they follow at 512. The same bench on copies that judged the current lane (``pointer_next``) or the lane two ahead (``pointer_next + 2'd2``) at line 194 failed too: the first in ``lanes``, ``workload``, ``traffic`` seed 2 and both ``framing`` runs, the second in ``lanes`` at range bin 7 (19:05, same command).
 
 The layouts took longer than release 1.3's (3 h 10 min against 2 h 30 min to the end of the top's flow) because the mutant run above shared the machine for the first 25 minutes. Every flow stage's content is that of release 1.3, and every figure of both sign-off runs is release 1.3's to the last digit: ``make signoff`` recorded the same ``runs/signoff.csv``, and flat timing wrote the same tables (only the commit in their header changed).
 
