@@ -75,7 +75,7 @@ Release 1.1's figures come from c971f96 (`runs/2026-12-21-release-1.1-signoff.rs
 
 You need the installed tools: the sign-off command `signoff` (the project's sign-off; only SIGNOFF PASS is signed off), OpenROAD-flow-scripts at `/opt/orfs/flow` with OpenROAD and Yosys, the IHP SG13G2 kit at `/opt/pdk`, Verilator 5, Icarus Verilog and Python 3.11. Make `build/` a link to a folder with room (about 20 GB) before the long runs. Every flow stage is redone when the content of its inputs changes, not their dates.
 
-The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. The function checks run beside the flow, and the lane's own floorplan, scan and early checks run beside the top's flow, which needs only the placed lane's views. The two global placements, which cannot overlap, are most of its time: 11 minutes for the lane and 8 for the top at 4 threads, measured in a fresh clone of this change on a machine that ran the sign-off flow at the same time. It also proves the grouper against its release 1.0 form and refuses a broken copy (`make check-grouper`, `make check-grouper-case`, a few seconds each), and runs the bridge's two checks and their bad inputs. `.ci/run` passed in a fresh clone of release 1.0 with an empty HOME, on an otherwise idle machine, in 24.7 minutes (1,484 s; aim 20). On release 1.1 it passed in fresh clones with an empty HOME: at commit 94157db in 880 s at low priority beside the release runs, and at commit 9a8be91 in 749 s (12.5 minutes), on an idle machine for its first nine minutes and beside a top sign-off run after that. For release 1.2 it passed in fresh clones with an empty HOME at commit 80e2a01 in 1,649 s, at a776017 in 1,503 s, at 8d1fd27 in 1,509 s and at e0d2bd9 in 867 s and at 8c905f8, whose flow is that of the release commit 607b5be, in 937 s, all at low priority beside other runs. For release 1.3 it passed in a fresh clone with an empty HOME at commit 35456b8 in 668 s, on an idle machine, and with the boundary check in the bench at commit 1075198 (whose files differ from this checkout's only in this sentence) in 993 s, on an otherwise idle machine. Views of the lane written from its floorplan would let the top start at once, but the top's timing-driven placement stopped on them (RSZ-2008), so CI keeps the placed lane's views.
+The test command of continuous integration is `.ci/run`, which runs `make ci`: the model's tests, lock, design, bench, coverage and mutants with `signoff`, and both levels through global placement with their floorplan, scan and early sign-off checks. The function checks run beside the flow, and the lane's own floorplan, scan and early checks run beside the top's flow, which needs only the placed lane's views. The two global placements, which cannot overlap, are most of its time: 11 minutes for the lane and 8 for the top at 4 threads, measured in a fresh clone of this change on a machine that ran the sign-off flow at the same time. It also proves the grouper against its release 1.0 form and refuses a broken copy (`make check-grouper`, `make check-grouper-case`, a few seconds each), and runs the bridge's two checks and their bad inputs. `.ci/run` passed in a fresh clone of release 1.0 with an empty HOME, on an otherwise idle machine, in 24.7 minutes (1,484 s; aim 20). On release 1.1 it passed in fresh clones with an empty HOME: at commit 94157db in 880 s at low priority beside the release runs, and at commit 9a8be91 in 749 s (12.5 minutes), on an idle machine for its first nine minutes and beside a top sign-off run after that. For release 1.2 it passed in fresh clones with an empty HOME at commit 80e2a01 in 1,649 s, at a776017 in 1,503 s, at 8d1fd27 in 1,509 s and at e0d2bd9 in 867 s and at 8c905f8, whose flow is that of the release commit 607b5be, in 937 s, all at low priority beside other runs. For release 1.3 it passed in a fresh clone with an empty HOME at commit 35456b8 in 668 s, on an idle machine, and with the boundary check in the bench at commit 1075198 (whose files differ from this checkout's only in this sentence and a run record) in 993 s, on an otherwise idle machine. Views of the lane written from its floorplan would let the top start at once, but the top's timing-driven placement stopped on them (RSZ-2008), so CI keeps the placed lane's views.
 
 | Command | What it does |
 |---|---|
